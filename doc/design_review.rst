@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan of Sausalito-SCD was reviewed against the customer's requirements
+before design work began, and again later by a second reading of the plan.
+Each finding below was worked through with a concrete case. The table keeps
+the failing case, its severity, the fix that the specification adopted (or the
+reason for none), and the test or run that covers it. Bench runs are named by
+their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - 1
+     - Merge depth is six steps, not five. With a limit of 12 and inputs
+       0,1,0,0,1,1,1,1 from uniform seeds the spread reaches 144, state 1111
+       reads -112 and the posterior comes out 0 instead of +24.
+     - serious
+     - Spread bound ``6 x 2|h|`` under 128, so ``HLIM`` is at most 10 and a
+       larger write is refused. The soft output re-references to state 0001,
+       which has two predecessors.
+     - ``arithmetic`` (that sequence at the limit, spread checked in the
+       model, posterior checked at the ports), ``registers`` (``HLIM`` of 11
+       refused), spread assertions in both recursions
+   * - 2
+     - Throughput needs two codewords in flight. At ``N = 64`` one codeword
+       leaves the lanes idle 264 cycles in 8,192 (6.98 Gb/s), and a second
+       codeword wiped the first one's seeds.
+     - serious
+     - Two codeword contexts of up to 32 windows per lane, the edge store
+       addressed by context and slot, passes interleaved A1 B1 A2 B2.
+     - ``workload`` (two interleaved codewords, three passes each, prints
+       ``trellis_gbps``), ``seeds``
+   * - 3
+     - Extrinsics subtracted the raw input from a posterior built on the
+       halved and clamped metric. With ``llr = apri = +31`` at limit 12 they
+       came out -7 instead of +31.
+     - serious
+     - ``E = P - 2h``. The LDPC extrinsic is ``E + llr``, the detector
+       extrinsic ``E + a``, each clamped to ``XLIM``.
+     - ``arithmetic`` (both signs, odd sums, every limit edge)
+   * - 4
+     - Pass framing was lost for good after a core reset or a lost window
+       start.
+     - serious
+     - Descriptors queued by firmware. After a core reset, a framing error or
+       a dropped window the block halts, and starts again only when re-armed
+       and after 256 idle cycles.
+     - ``reset_core``, ``framing``
+   * - 5
+     - Configuration written during a core reset was never delivered.
+     - serious
+     - The core's ready level, synchronized into ``clk_reg``, triggers a full
+       configuration refresh, and no pass starts before it has arrived.
+     - ``reset_core`` (``LIMITS`` written during the reset, used afterwards),
+       ``reset_both``
+   * - 6
+     - Compare-before-add is wrong in the backward recursion. State 0011
+       with ``beta(0110) = 10``, ``beta(0111) = 4`` and ``h = +12`` gives 16
+       in the plain form and -2 compare-first.
+     - moderate
+     - Both recursions use the plain add-compare-select. No restructuring has
+       been made, so the cycle-exact comparison has nothing to compare yet.
+     - every bench run against the integer model
+   * - 7
+     - Edge-store words were written in two halves on a macro with no write
+       mask, so the backward seed overwrote the forward seed.
+     - moderate
+     - Read-modify-write, arbitrated with the seed reads.
+     - ``seeds``, ``workload`` (every seed checked through the extrinsics of
+       the next pass), single-access assertions on every macro
+   * - 8
+     - A short or long window broke forward-bank exclusivity.
+     - moderate
+     - Windows are exactly 128 bits. The bank select advances only after a
+       complete window, and a framing error discards the window and halts the
+       block.
+     - ``framing`` (short, long and gapped windows) with the single-access
+       and bank assertions
+   * - 9
+     - The turnaround goal failed on any window with a valid gap (273 cycles
+       for a 9-cycle gap).
+     - serious
+     - A gap inside a window is a framing error. The turnaround is fixed at
+       266 cycles for every accepted window.
+     - every run prints ``turnaround_cycles``
+   * - 10
+     - The ECO's reserve of 150 ps was below the scaler's delay (about 240 ps
+       at SS).
+     - moderate
+     - 300 ps of setup slack at SS on the routed database on every path from
+       the a-priori input registers.
+     - ECO-point slack script on the routed base
+   * - 11
+     - Port registers could sit 44 ps from the mean clock arrival while the
+       skew target of 60 ps still passed.
+     - moderate
+     - Port registers are clocked within 35 ps of the mean arrival.
+     - sign-off check ``clocks``, and the project's skew script, which reports
+       port registers apart
+   * - 12
+     - The ECO enable could change the scaling inside a window.
+     - moderate
+     - The enable is configuration, applied at pass boundaries.
+     - ECO bench run that toggles the enable during a pass
+   * - 13
+     - The locked cell ceiling allows 225,000 synthesized cells.
+     - not adopted
+     - The locked figure is a ceiling at twice the estimate. The planned
+       75,000 cells are held by ``ENGINES`` and reported in the README.
+     - the first synthesis count, in the README
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - S1
+     - A descriptor that arrives after its pass's first window start, a flush
+       or a core reset let a pass start in the middle of another. Window
+       starts mark windows, not passes.
+     - serious
+     - After a reset, a flush or a dropped window the scheduler halts and
+       refuses descriptors until re-armed. After the re-arm it waits for 256
+       idle cycles, longer than any gap that the SoC leaves inside a run.
+     - ``framing`` (late descriptor, then re-arm and recovery)
+   * - S2
+     - An asynchronously asserted reset reached synchronous-reset flops at any
+       point in the cycle, so a request could cross with partly cleared data.
+     - serious
+     - Each reset synchronizer is followed by two plain flops, and the domain
+       is reset from the last one, so assertion is synchronous too.
+     - ``reset_sweep`` (resets at every offset of a transfer), sign-off
+       ``crossings``
+   * - S3
+     - With a long gap between slots, engine 0 could read a forward seed that
+       the current pass had already written.
+     - moderate
+     - Engine 0 holds the seed from engine 5 until its own next window has
+       read the store word.
+     - ``seeds`` (300-cycle gaps between slots)
+   * - S4
+     - Settings applied at a pass boundary changed under the previous pass's
+       last windows, which were still in their backward pass.
+     - moderate
+     - The a-priori flag and both limits are taken at the pass's first window
+       start and stay with each window through its output.
+     - ``seeds`` (settings changed between back-to-back passes)
+   * - S5
+     - The ECO reserve did not cover the a-priori values stored in the input
+       buffer, from which the backward pass forms its branch metrics.
+     - moderate
+     - One a-priori node after the ECO point feeds both the branch-metric unit
+       and the input buffer, and the 300 ps reserve holds on every path from
+       the a-priori input registers.
+     - ECO-point slack script, ECO bench run

@@ -1,0 +1,407 @@
+Sausalito-SCD specification
+===========================
+
+Sausalito-SCD is the soft-output constraint decoder of the read channel. It runs
+max-log BCJR over the 16-state bit-level trellis of the drive's run-length and
+transition-run (RLL/MTR) constraint. It takes detector LLRs and LDPC a-priori
+values on six lanes and returns, for every bit, one extrinsic value to the LDPC
+decoder and one to the detector. The block sits between the parallel detector
+and the LDPC decoder in reverse concatenation, and the SoC carries two copies,
+one per actuator.
+
+The block is one flat ASAP7 design timed at 1.2 GHz (833 ps) at the SS corner
+(0.63 V, 100 C). It has six engines (the sizing parameter ``ENGINES``, nominal
+6), 42 SRAM macros and about 75,000 standard cells. Each engine owns one lane
+and retires one channel bit per cycle, so six engines give 7.2 Gb/s of trellis
+work. That covers a 2.4 Gb/s channel at three global iterations.
+
+The ports, the register map and the reset rules are given in the interface
+description (document *Sausalito-SCD interface*). This document gives the
+function, the structure and the budgets.
+
+Trellis
+-------
+
+A state is the last four NRZ channel bits, with the newest bit in bit 0. A
+branch from state ``p`` that appends bit ``b`` leads to
+``t = ((p << 1) | b) & 15``, so the trellis is a radix-2 butterfly. The
+constraint forbids four five-bit patterns ``{p, b}``:
+
+* 00000 and 11111 (run length at most four),
+* 01010 and 10101 (at most three consecutive transitions).
+
+Four states therefore have a single predecessor, and four have a single
+successor:
+
+================  ==================  ================
+state             only predecessor    only successor
+================  ==================  ================
+0000              1000                0001
+1111              0111                1110
+0101              0010                1011
+1010              1101                0100
+================  ==================  ================
+
+Every other state has two predecessors, ``p0 = t >> 1`` and
+``p1 = (t >> 1) | 8``, and two successors.
+
+Arithmetic
+----------
+
+Branch metric
+~~~~~~~~~~~~~
+
+For bit ``n`` of a window the branch-metric unit forms
+
+* ``sum = llr + a`` as a 7-bit signed value, where ``a`` is the LDPC a-priori
+  value if the pass uses a-priori values and 0 otherwise,
+* ``half = sum >>> 1`` (arithmetic shift, so odd sums round toward minus
+  infinity),
+* ``h = half`` clamped to ``[-HLIM, +HLIM]``, where ``HLIM`` is the
+  programmable limit (0 to 10).
+
+A branch that appends bit 1 has branch metric ``+h`` and one that appends 0 has
+``-h``. A bit whose ``half`` was clamped counts as one branch-metric
+saturation.
+
+Metrics and the spread bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+State metrics are 8-bit modulo numbers. Metric ``x`` is taken as at least ``y``
+when the 8-bit difference ``x - y`` has its sign bit clear. This is exact while
+the spread of the 16 metrics (largest minus smallest, as true integers) is
+under 128.
+
+Because of the forbidden branches, every state reaches every state in exactly
+six steps, not five. After six steps every metric lies within ``6 |h|max`` of
+the largest metric six steps before, so the spread is at most
+``6 x 2 |h|max``. With ``|h|`` at most 10 the spread is at most 120, which
+leaves the compare and the soft output exact. A limit of 11 would allow 132, so
+the register port refuses an ``HLIM`` above 10. The worst legal case starts
+from uniform seeds with ``|h|`` at the limit and bits 0,1,0,0,1,1,1,1, and
+reaches a spread of 120. The two predecessors of a state never differ by more
+than ``3 x 2 |h|max`` (60).
+
+Seeds from an earlier pass are final metrics of a recursion that used ``|h|``
+at most 10 as well, so a recursion that continues from them keeps the same
+bound. Uniform seeds are all zero.
+
+Recursions
+~~~~~~~~~~
+
+The forward recursion takes one trellis step per cycle:
+``alpha_n(t) = max(alpha_{n-1}(p0), alpha_{n-1}(p1)) + g_n(t & 1)``, where
+``g_n(1) = +h_n`` and ``g_n(0) = -h_n``. The backward recursion steps the
+other way: ``beta_{n-1}(s) = max over b of beta_n(((s << 1) | b) & 15) + g_n(b)``
+over the allowed ``b``. Both are written as the plain add-compare-select, which
+is the reference form of the design. In the forward recursion both branches
+into a state carry the same branch metric, so the compare could run beside the
+adds. In the backward recursion it could do so only on a shifted metric. Any
+such restructuring must match the plain form at every port in every cycle over
+the whole testbench.
+
+Soft output
+~~~~~~~~~~~
+
+For bit ``n``, the soft-output unit first re-references both metric vectors to
+state 0001, which has two predecessors: ``a(s) = alpha_n(s) - alpha_n(0001)``
+and ``b(s) = beta_n(s) - beta_n(0001)``, each an 8-bit difference read as a
+signed number (exact because the spread is under 128). Then
+
+* ``P = max over odd s of (a(s) + b(s)) - max over even s of (a(s) + b(s))``,
+  the posterior of bit ``n`` (at most 480 in magnitude),
+* ``E = P - 2 h_n``, the trellis's own part, because the posterior contains the
+  input as the trellis saw it,
+* the LDPC extrinsic is ``E + llr`` and the detector extrinsic is ``E + a``
+  (``a`` as in the branch metric, so 0 in a pass without a-priori values), each
+  clamped to ``[-XLIM, +XLIM]``, where ``XLIM`` is the programmable extrinsic
+  limit (0 to 31).
+
+A bit for which either clamp acted counts as one extrinsic saturation.
+
+Windows and lanes
+-----------------
+
+The detector interface and the LDPC interface each have six lanes of 6-bit
+values with a valid and a window-start bit per lane, and no back-pressure. The
+six lanes run in step. A window is exactly 128 consecutive valid bits on every
+lane, starting on the same cycle on every lane, with the start bit high on the
+first bit only. Valid drops only between windows. Window ``w`` of a codeword is
+on lane ``w mod 6``, so the windows ``6j`` to ``6j + 5`` form slot ``j`` of
+their pass.
+
+In a pass that uses a-priori values, the LDPC lanes carry the a-priori value of
+the same bit on the same cycle, and their valid and start bits must equal the
+detector's on every bit of every window. In a pass without a-priori values the
+LDPC lanes are ignored.
+
+Cycle ``T0`` below is the cycle in which the first bit of a window is at the
+pins. The soft values of bit ``i`` of that window leave the block in cycle
+``T0 + 266 + i`` on the same lane, on both output interfaces, with their valid
+bits high. The window turnaround is therefore 266 cycles, within the 272 that
+the iteration schedule allows. Outputs of consecutive windows follow each other
+without a gap when the windows do. Output values are zero in every cycle in
+which their valid is low.
+
+Passes and descriptors
+----------------------
+
+Pass ``p + 1`` of a codeword needs the LDPC decoder's answer to pass ``p``, so
+the SoC interleaves two codewords pass by pass (A1 B1 A2 B2 A3 B3), back to
+back, and the block keeps two codeword contexts. Each pass is described by a
+descriptor that firmware queues through the register port ahead of it:
+
+* the context (0 or 1),
+* the window count ``N`` per lane (1 to 32), so a codeword has up to 192
+  windows (24,576 bits),
+* whether the pass is the codeword's first,
+* whether the pass uses a-priori values.
+
+The descriptor queue holds two descriptors. A pass begins at the first window
+start after the previous pass has ended, and ends after ``N`` slots. At its
+first window start the pass takes the head descriptor off the queue, together
+with the configuration (``HLIM``, ``XLIM``) in force at that moment. These
+settings stay with every window of the pass through its backward pass, soft
+output and output clamping, so a later change never reaches a window that has
+already started. All passes of a codeword should use the same ``N``.
+
+Scheduler states
+~~~~~~~~~~~~~~~~
+
+The scheduler has three states.
+
+============  ==================================================================
+state         behaviour
+============  ==================================================================
+HALT          Every window start is dropped and counted. Descriptors are
+              refused. Entered after a core reset, a framing error, or a window
+              start that found no pass running and the queue empty. A flush
+              empties the queue when HALT is entered.
+WAIT_IDLE     Entered from HALT when firmware writes ``CTRL.ARM``. Window
+              starts are still dropped and counted. Descriptors are accepted.
+              The scheduler moves to RUN after 256 consecutive cycles in which
+              no lane has ``det_valid`` high.
+RUN           Window starts begin passes as described above. A window start
+              with no pass running and the queue empty is dropped, counted, and
+              sends the block to HALT.
+============  ==================================================================
+
+The idle period before RUN marks a codeword boundary. It must be longer than
+any gap inside a pass or between back-to-back passes, so the SoC keeps every
+such gap under 256 cycles and provides at least 256 idle cycles before it
+restarts a stream after a re-arm. After a core reset, a framing error or a
+late descriptor, firmware therefore re-arms the block, queues the first pass of
+a codeword, and has the stream restarted after a pause. This avoids a pass
+that starts in the middle of another.
+
+``CTRL.ARM`` is accepted only in HALT and only after the configuration refresh
+that follows a core reset has arrived.
+
+Framing errors
+~~~~~~~~~~~~~~
+
+Each engine checks its own lane in WAIT_IDLE and RUN, cycle by cycle at the
+pins:
+
+* inside a window (bits 1 to 127), ``det_valid`` low or ``det_start`` high is
+  an error (a short, gapped or restarted window),
+* in the cycle after bit 127, ``det_valid`` high with ``det_start`` low is an
+  error (a long window),
+* outside a window, ``det_valid`` high with ``det_start`` low is an error (a
+  lost window start),
+* ``det_valid`` or ``det_valid & det_start`` different from the lane to the
+  west (lanes 1 to 5) is an error (lanes out of step),
+* in a window of a pass that uses a-priori values, ``ldpc_valid`` or
+  ``ldpc_start`` different from ``det_valid`` or ``det_start`` is an error.
+
+``det_start`` is read only while ``det_valid`` is high. An error belongs to the
+window in progress on that lane, or to the window that has just ended (long
+window), or to the next window (lost start outside a window).
+
+A framing error is counted once on the lane that saw it, and each lane counts
+at most one error until the block is re-armed. It discards, on every lane, the
+window to which it belongs and every later window, sends the block to HALT,
+flushes the queue, and marks both contexts as having no valid seeds. Windows
+that ended earlier complete normally. A discarded window produces no output
+and writes no seed. The flush reaches every engine within 24 cycles of the
+offending input. A window start within those 24 cycles is discarded, and
+whether it also counts as dropped is not specified. The testbench keeps every
+window start at least 40 cycles away from an injected error.
+
+A window is committed in cycle ``T0 + 152``, once no framing error can still
+belong to it. Only committed windows count as decoded, write seeds, and
+produce output.
+
+Edge seeds
+~~~~~~~~~~
+
+The first pass of a codeword uses uniform seeds. Every later pass seeds the
+forward recursion of window ``w`` with the final forward metrics
+(``alpha_127``) of window ``w - 1``, and its backward recursion with the final
+backward metrics (``beta_-1``, after bit 0) of window ``w + 1``, both taken
+from the previous pass of the same codeword. The codeword's ends, and windows
+whose neighbour did not exist in the previous pass, use uniform seeds. For the
+pass that starts with window count ``N`` on a context whose previous pass had
+``Nprev``:
+
+* the forward seed of window ``w`` is used when ``w >= 1`` and
+  ``w - 1 < 6 Nprev``,
+* the backward seed of window ``w`` is used when ``w + 1 < 6 Nprev`` and
+  ``w + 1 < 6 N``,
+
+and neither is used in a first pass, or when the context has had no complete
+pass since the last core reset or flush. Each context keeps ``Nprev`` and that
+validity, instead of a valid bit per store word, because the words that a
+pass writes follow from its ``N``.
+
+Windows ``w - 1`` and ``w + 1`` live on the neighbouring engines. Seeds travel
+on 16-bit links between neighbours, registered at every slot boundary,
+including the link from engine 5 to engine 0 and the one from engine 0 to
+engine 5, which run the length of the block. Each engine writes the seeds it
+receives into its edge store at the word of the window that will use them, by
+read-modify-write because the store has no write mask and the two halves
+arrive at different times.
+
+A seed must be written before the next pass of its codeword reads it, and must
+not be overwritten by the current pass before it is read. The last seeds of a
+pass are written within 300 cycles after its last window start. The next pass
+of the same codeword must therefore start at least 256 cycles after the end
+of the previous one, which holds when the other codeword's pass between them
+has ``N`` of at least 2. This is the smallest ``N`` for back-to-back
+interleaved operation. Engine 0 holds the forward seed that arrives from
+engine 5 until its own next window has read the seed word, so that a gap
+between slots never lets the current pass's seed replace the previous pass's
+one.
+
+Engine
+------
+
+Each engine takes one lane of each input interface and drives one lane of
+each output. For bit ``i`` of a window that starts at the pins in cycle
+``T0``, the engine works as follows.
+
+=====================  ==========================================================
+cycle                  step
+=====================  ==========================================================
+``T0 + i + 1``         Input registers at the north and south edges. Framing
+                       check. At ``i = 0`` the window start is recognized and
+                       the pass settings are taken.
+``T0 + i + 2``         A-priori node, then the branch-metric unit. The
+                       functional ECO inserts its scaling between the a-priori
+                       input register and this node, and the node feeds both
+                       the branch-metric unit and the input buffer. At
+                       ``i = 0`` the forward seed is read from the edge store.
+``T0 + i + 4``         Forward step ``i``, from the seed at ``i = 0``.
+``T0 + i + 5``         ``alpha_i`` is written to the current forward bank
+                       (``i`` up to 126).
+``T0 + 130``           The backward seed is read from the edge store.
+``T0 + 259 - n``       Backward step for bit ``n``, from the seed at
+                       ``n = 127`` (``T0 + 132``). The soft-output unit starts
+                       bit ``n`` with ``beta_n`` and ``alpha_n``, read from the
+                       bank in the cycle before (``alpha_127`` bypasses it).
+``T0 + 263 - n``       Extrinsics of bit ``n`` leave the soft-output unit and
+                       are written to the output reorder buffer in reverse.
+``T0 + 266 + i``       Extrinsics of bit ``i`` at the pins, read from the
+                       reorder buffer in forward order.
+=====================  ==========================================================
+
+The bank select changes only after a window of exactly 128 bits. A bank is
+written by window ``k`` in cycles ``T0 + 5`` to ``T0 + 131`` and read by its
+backward pass in cycles ``T0 + 132`` to ``T0 + 258``. Window ``k + 2`` writes it
+again from ``T0 + 261`` on. The input and output buffers hold two bits per word
+and alternate write and read cycles. Every macro is single-port and takes at
+most one access per cycle, which the RTL asserts.
+
+============================  =======================  =========================================
+memory                        macros                   use
+============================  =======================  =========================================
+forward banks A and B         2 x 2 fakeram7_128x64    128 steps of 128-bit metrics each
+input buffer                  fakeram7_256x32          LLR and a-priori value of two bits a word
+output buffer                 fakeram7_256x32          two bits' pairs of extrinsics a word
+edge store                    fakeram7_64x256          forward and backward seeds of one window
+                                                       per context and slot (2 x 32 words)
+============================  =======================  =========================================
+
+Each macro sits behind a wrapper that owns its clock gate, so each engine has
+five memory clock gates and one for its datapath.
+
+Scheduler and commands
+----------------------
+
+The scheduler sits at the west end. It receives commands from the register
+port (descriptor push, arm, configuration, counter clear and counter read) and
+broadcasts them to the engines along a chain registered at every slot
+boundary. Each engine delays a command so that all engines, and the
+scheduler's own copy, apply it in the same cycle. Every engine keeps a copy of
+the scheduler state (state, queue, current pass, contexts), and all copies
+change identically because they see the same commands in the same cycle and
+the same window starts. The scheduler answers register reads from its own
+copy. Framing errors travel west along a registered chain and return as a
+flush command.
+
+Register port and crossings
+---------------------------
+
+The register port runs on ``clk_reg`` (150 MHz), asynchronous to the core. It
+keeps the configuration registers and sends each command to the core as held
+data behind a four-phase handshake whose request and acknowledge each pass a
+two-flop synchronizer. The core raises its acknowledge only after the command
+has taken effect in every engine, and returns read data the same way.
+Configuration is applied by the core at pass boundaries only.
+
+When the core leaves reset it raises a ready level 32 cycles later, which is
+synchronized into ``clk_reg``. On its rising edge the register side sends the
+whole configuration again, ahead of any other command, and the core starts no
+pass before that refresh has arrived. A write made during a core reset is
+therefore not lost.
+
+Clocks and resets
+-----------------
+
+``clk_core`` (833 ps) clocks the engines and the scheduler, ``clk_reg``
+(6.666 ns) the register port. Each reset pin is asserted asynchronously into
+a two-flop synchronizer with asynchronous reset, followed by two plain flops.
+The domain is reset from the last of these, so both assertion and release
+reach every flop of the domain on one clock edge. The behaviour of each reset
+alone, and its minimum length, are given in the interface description.
+
+Test
+----
+
+Every flop is on one of 12 scan chains, balanced within 10%. ASAP7's scan flop
+has no asynchronous reset, so only the four synchronizer flops with
+asynchronous reset keep them, with the reset held off while ``scan_mode`` is 1.
+All other flops reset synchronously or not at all. In mode ``shift`` the tester
+drives both clock pins at 100 MHz. Chains do not mix domains, except one that
+passes from core flops to register-domain flops through a lock-up latch. Clock
+gates are opened by ``scan_en``.
+
+Budgets
+-------
+
+================================  ============================================================
+item                              budget
+================================  ============================================================
+recursion loop                    one cycle, no exception: 833 ps less 25 ps uncertainty and
+                                  5% OCV
+SRAM read                         218 ps from the typical view, derated 10%, straight into a
+                                  register
+wires                             no unregistered signal crosses more than one engine slot
+ports                             detector in 375 ps and out 333 ps, LDPC 333 ps each way,
+                                  register port 3.3 ns, all from the mean clock arrival, so port
+                                  registers are clocked within 35 ps of the mean arrival
+ECO insertion point               300 ps of setup slack at SS on the routed database, on every
+                                  path from the a-priori input registers
+cells                             about 11,500 per engine and 6,000 shared, 75,000 in all,
+                                  42 macros
+power for IR drop                 0.8 mW per 128x64, 1.5 mW per 64x256, 0.6 mW per 256x32,
+                                  3% drop per rail
+threshold voltage                 SLVT at most 28% of cells
+throughput                        six bits per cycle sustained, 7.2 Gb/s at 833 ps, measured
+                                  from the first soft value out to the last over
+                                  back-to-back interleaved passes
+turnaround                        266 cycles, at most 272
+================================  ============================================================
+
+The throughput figure leaves 0.04% of margin (7.2029 Gb/s at 833 ps), so it is
+measured over the steady state of the workload only.
