@@ -83,9 +83,10 @@ address      name          access  fields
 0x10         ``STATUS``    R/W1C   ``[0] READY`` (R), ``[1] DESC_REFUSED``,
                                    ``[2] LIMIT_REFUSED`` (sticky, write 1 to clear)
 0x14         ``SCHED``     R       ``[1:0] STATE`` (0 HALT, 1 WAIT_IDLE, 2 RUN),
-                                   ``[2] PASS`` (a pass is running), ``[4:3] QUEUE`` (0 to 2),
-                                   ``[9:5] SLOT`` (next slot of the running pass),
-                                   ``[10] CONTEXT`` (of the running pass)
+                                   ``[2] PASS`` (the running pass has slots left),
+                                   ``[4:3] QUEUE`` (0 to 2), ``[9:5] SLOT`` (its next
+                                   slot), ``[10] CONTEXT`` (its context). SLOT and
+                                   CONTEXT read 0 while PASS is 0.
 0x40 + 0x20e + 4k  counters    R/W     engine ``e`` (0 to 5), counter ``k`` (0 to 4), 16 bits,
                                    saturating at 0xFFFF. A write of any value clears it.
 ===========  ============  ======  ==============================================================

@@ -244,8 +244,8 @@ whose neighbour did not exist in the previous pass, use uniform seeds. For the
 pass that starts with window count ``N`` on a context whose previous pass had
 ``Nprev``:
 
-* the forward seed of window ``w`` is used when ``w >= 1`` and
-  ``w - 1 < 6 Nprev``,
+* the forward seed of window ``w`` is used when ``1 <= w < 6 Nprev``, because
+  window ``w - 1`` sends a seed only to a window that existed in its pass,
 * the backward seed of window ``w`` is used when ``w + 1 < 6 Nprev`` and
   ``w + 1 < 6 N``,
 
@@ -286,20 +286,23 @@ cycle                  step
 ``T0 + i + 1``         Input registers at the north and south edges. Framing
                        check. At ``i = 0`` the window start is recognized and
                        the pass settings are taken.
-``T0 + i + 2``         A-priori node, then the branch-metric unit. The
-                       functional ECO inserts its scaling between the a-priori
-                       input register and this node, and the node feeds both
-                       the branch-metric unit and the input buffer. At
-                       ``i = 0`` the forward seed is read from the edge store.
+``T0 + i + 2``         Second lane register, a-priori node, then the
+                       branch-metric unit. The functional ECO inserts its
+                       scaling between the second a-priori register and this
+                       node, and the node feeds both the branch-metric unit and
+                       the input buffer. At ``i = 0`` the forward seed is read
+                       from the edge store.
 ``T0 + i + 4``         Forward step ``i``, from the seed at ``i = 0``.
 ``T0 + i + 5``         ``alpha_i`` is written to the current forward bank
                        (``i`` up to 126).
-``T0 + 130``           The backward seed is read from the edge store.
-``T0 + 259 - n``       Backward step for bit ``n``, from the seed at
-                       ``n = 127`` (``T0 + 132``). The soft-output unit starts
+``T0 + 129``           The backward seed is read from the edge store into a
+                       register of its own.
+``T0 + 260 - n``       Backward step for bit ``n``, from the seed at
+                       ``n = 127`` (``T0 + 133``). The soft-output unit starts
                        bit ``n`` with ``beta_n`` and ``alpha_n``, read from the
-                       bank in the cycle before (``alpha_127`` bypasses it).
-``T0 + 263 - n``       Extrinsics of bit ``n`` leave the soft-output unit and
+                       bank two cycles before into a register (``alpha_127``
+                       comes from the forward seed sender's register).
+``T0 + 264 - n``       Extrinsics of bit ``n`` leave the soft-output unit and
                        are written to the output reorder buffer in reverse.
 ``T0 + 266 + i``       Extrinsics of bit ``i`` at the pins, read from the
                        reorder buffer in forward order.
@@ -309,7 +312,9 @@ The bank select changes only after a window of exactly 128 bits. A bank is
 written by window ``k`` in cycles ``T0 + 5`` to ``T0 + 131`` and read by its
 backward pass in cycles ``T0 + 132`` to ``T0 + 258``. Window ``k + 2`` writes it
 again from ``T0 + 261`` on. The input and output buffers hold two bits per word
-and alternate write and read cycles. Every macro is single-port and takes at
+and alternate write and read cycles, each window in its own half. A window
+that starts an odd number of cycles after the previous one writes both buffers
+one cycle later, so that its writes fall into the free cycles. Every macro is single-port and takes at
 most one access per cycle, which the RTL asserts.
 
 ============================  =======================  =========================================
@@ -322,8 +327,11 @@ edge store                    fakeram7_64x256          forward and backward seed
                                                        per context and slot (2 x 32 words)
 ============================  =======================  =========================================
 
-Each macro sits behind a wrapper that owns its clock gate, so each engine has
-five memory clock gates and one for its datapath.
+Each macro sits behind a wrapper that owns its clock gate. The two macros of a
+forward bank are enabled together, so each engine gates its clock per memory
+bank (seven macro gates for five banks and buffers) and has one more gate for
+its recursions and soft-output unit, which is open only while a window is in
+flight.
 
 Scheduler and commands
 ----------------------
