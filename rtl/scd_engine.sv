@@ -242,12 +242,20 @@ module scd_engine #(
     end
   end
 
+  // Reset the step index, since it addresses the input buffer while idle
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      forward_index <= '0;
+    end else begin
+      forward_index <= input_index_third;
+    end
+  end
+
   always_ff @(posedge clk) begin
     input_first_third <= bit_first;
     input_index_third <= lane_index;
     input_bank_third <= bank;
     forward_from_seed <= input_first_third;
-    forward_index <= input_index_third;
     forward_bank <= input_bank_third;
     alpha_index <= forward_index;
     alpha_bank <= forward_bank;
@@ -538,7 +546,16 @@ module scd_engine #(
   logic [127:0] beta;
   logic [127:0] forward_seed_held;
 
-  assign first_bit_back = token_index[3] == 7'd127;
+  // Decode the first reverse bit a stage early
+  //
+  // The select fans out to 384 muxes, and one of them sits in the backward
+  // recursion's loop, so it must leave a register directly.
+  logic first_bit_output;
+
+  always_ff @(posedge clk) begin
+    first_bit_back <= token_index[2] == 7'd127;
+    first_bit_output <= token_index[2] == 7'd127;
+  end
 
   scd_backward_recursion u_backward_recursion (
     .clk       (datapath_clk),
@@ -559,8 +576,8 @@ module scd_engine #(
     .clk       (datapath_clk),
     .reset     (reset),
     .valid_in  (token_valid[3]),
-    .alpha     (first_bit_back ? forward_seed_held : alpha_stored),
-    .beta      (first_bit_back ? backward_seed : beta),
+    .alpha     (first_bit_output ? forward_seed_held : alpha_stored),
+    .beta      (first_bit_output ? backward_seed : beta),
     .metric    (backward_metric),
     .llr       (backward_llr),
     .apri      (backward_apri),
