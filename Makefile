@@ -1,0 +1,6 @@
+# Sausalito-SCD
+
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+include flow/flow.mk

@@ -1,0 +1,125 @@
+Floorplan
+=========
+
+The block is a strip of 600.48 by 98.01 um, with the detector on its north
+edge and the LDPC decoder on its south edge. The register port, the reset
+synchronizers, the scheduler and the clock entry take the west end. The six
+engines follow in lane order, west to east, one to a slot.
+
+Outline
+-------
+
+The core height is set by the macro stack and the width by the starting
+utilization of 58% (cells, taps and macros over the core).
+
+=======================================  ==============
+item                                     area (um2)
+=======================================  ==============
+24 x fakeram7_128x64 (16.72 x 21.6 um)   8,667.6
+12 x fakeram7_256x32 (8.36 x 42.0 um)    4,213.4
+6 x fakeram7_64x256 (33.25 x 46.8 um)    9,336.6
+standard cells after synthesis           8,791.3
+scan flops (13,403 x 0.0729 um2 more)    977.1
+taps and row-end caps (about 7,600)      222
+total                                    32,208
+=======================================  ==============
+
+The west column of a slot stacks the edge store on bank A, 46.8 + 43.2 =
+90.0 um, so the core is 345 rows of 0.27 um (93.15 um), which leaves 3.15 um
+above the tallest column. At 58% the core needs 32,208 / 0.58 = 55,531 um2,
+which gives a core width of 596.16 um (11,040 sites). The die adds 2.16 um at
+the west and east edges and 2.43 um at the north and south edges for the pins,
+so the outline is 600.48 by 98.01 um, an aspect of 6.1 to 1. After the scan
+swap and the taps the floorplan measures 58.0%, and 58.6% after placement.
+
+The standard-cell figure is that of the RTL at the time of writing (61,616
+cells). If the cell area moves by more than 3 points of utilization, the core
+width is derived again before the outline is frozen.
+
+Slots
+-----
+
+The west end is 35.1 um wide and each engine slot (596.16 - 35.1) / 6 =
+93.51 um. Within a slot, from west to east:
+
+=========================  =========  ==============================================
+part                       width      contents
+=========================  =========  ==============================================
+back gap                   0.27 um    half of the gap between two slots
+west column                33.25 um   bank A (low, high) at the south, edge store
+                                      above, mirrored so that the pins face east
+channel                    43.00 um   engine logic, output buffer at the north end
+east column                16.72 um   bank B (low, high) at the south, input buffer
+                                      above, pins facing west
+back gap                   0.27 um
+=========================  =========  ==============================================
+
+Bank A sits flush with the channel, so a pocket of 16.5 by 43.2 um lies
+behind it, beside bank B of the western neighbour. Its rows are long enough
+for taps, and it takes the seed-link registers at the slot boundary. The
+output buffer stands in the north half of the channel with its pins facing
+the input buffer. It leaves 19.1 um of rows on its west side (edge store
+pins) and 15.6 um on its east side (input and output buffer pins), so both
+strips stay above the 14 um that a tapped row piece needs.
+
+In front of the pin edge of every macro, a partial placement blockage of
+4 um at 40% density keeps room for hold buffers, about five for each macro
+input. It starts 1.08 um from the macro, clear of the row-end caps. Taps
+stand every 25 um. Row pieces narrower than 14 um are removed when the taps
+are placed, which closes the 8.9 um gaps behind the input buffers and the
+sliver along the east edge.
+
+Pins
+----
+
+The 15 detector pins of lane ``e`` (``det_llr``, ``det_ext`` bits
+``[6e+5:6e]``, ``det_valid``, ``det_start`` and ``det_ext_valid`` bit
+``e``) are placed on M5 along the north edge over the channel of slot ``e``,
+and the LDPC pins likewise along the south edge. All other pins are on M4 on
+the west edge, with ``clk_core`` at mid height and ``clk_reg`` 8 um below it.
+
+Power grid
+----------
+
+=====  =========  =========  =========================================
+layer  width      pitch      use
+=====  =========  =========  =========================================
+M1     0.018 um   row        rails
+M2     0.018 um   row        rails
+M5     0.12 um    4.32 um    straps, also over the macros onto their
+                             M4 supply bars
+M6     0.288 um   5.4 um     straps
+M7     0.544 um   10.8 um    straps and supply pins
+=====  =========  =========  =========================================
+
+At a pitch of 4.32 um every macro, the narrowest being 8.36 um wide, is
+crossed by at least one pair of M5 straps. The V6 cuts between M6 and M7 are
+spaced at 0.08 um, because the default via array breaks the cut spacing rule.
+Signals are routed on M2 to M7, so nothing but the top level's M8 lies above
+the block.
+
+Scan
+----
+
+Every plain flop is swapped for the scan flop of its drive and threshold
+voltage after the floorplan. After a first global placement, the flops are
+cut into 12 bands by height, and each chain runs east along the lower half of
+its band and back west along the upper half, so both of its ports stay on the
+west edge. Chain 11 ends with the register-domain flops, behind a lock-up
+latch on the core clock, and ``scan_out[11]`` is timed on ``clk_reg``. The
+first stage of every synchronizer is followed directly by its second stage.
+The four flops with an asynchronous clear in the reset synchronizers have no
+scan twin and are on no chain. The chain order is written to
+``build/flow/reports/scan_chains.txt``.
+
+Checks
+------
+
+``make check-floorplan`` holds the placed DEF and the flow settings to this
+plan: outline, utilization, macro slots and orientation, pin-room blockages
+and halos, pin edges, routing and supply layers, and the scan chains (count,
+balance within 10%, one lock-up latch, no chain that ends on a
+synchronizer's first stage). ``make check-floorplan-fails`` runs the same
+check against targets that the layout does not meet
+(``tests/cases/floorplan_wrong_targets.tcl``) and passes only if the check
+fails.

@@ -1,0 +1,141 @@
+# Floorplan of scd
+
+source flow/settings.tcl
+source flow/read_design.tcl
+read_verilog $build_dir/synth/$design_top.v
+link_design $design_top
+read_sdc constraints/scd_func.sdc
+
+# Outline
+set core_height [expr {$core_rows * $row_height}]
+set core_left $core_margin_x
+set core_bottom $core_margin_y
+set core_right [expr {$core_left + $core_width}]
+set core_top [expr {$core_bottom + $core_height}]
+set die_width [expr {$core_right + $core_margin_x}]
+set die_height [expr {$core_top + $core_margin_y}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform_dir/openRoad/make_tracks.tcl
+puts "floorplan: die $die_width x $die_height um, core $core_width x $core_height um"
+
+# Engine slots
+set slot_width [expr {($core_width - $west_end_width) / $engines}]
+proc snap {value step} {
+    expr {round($value / $step) * $step}
+}
+proc slot_left {engine} {
+    global core_left west_end_width slot_width
+    expr {$core_left + $west_end_width + $engine * $slot_width}
+}
+
+# Macro columns
+#
+# The west column (edge store over bank A) is mirrored so that its pins face
+# east, the east column (bank B under the input buffer) keeps its pins facing
+# west, and the output buffer stands in the channel with its pins facing the
+# input buffer.
+set block [ord::get_db_block]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set placed 0
+foreach inst $macros {
+    set name [$inst getName]
+    if {![regexp {^g_engine\\?\[(\d+)\\?\]\.u_engine\.(\w+)\.u_macro$} $name -> engine role]} {
+        error "floorplan: macro $name is outside the engine hierarchy"
+    }
+    set master [$inst getMaster]
+    set width [expr {[$master getWidth] / 1000.0}]
+    set height [expr {[$master getHeight] / 1000.0}]
+    set left [slot_left $engine]
+    set right [expr {$left + $slot_width}]
+    set west_column [expr {$left + $slot_back_gap / 2}]
+    set west_face [expr {$west_column + 33.25}]
+    set east_column [expr {$right - $slot_back_gap / 2 - 16.72}]
+    switch $role {
+        u_bank_a_low    { set x [expr {$west_face - $width}]; set y 0;    set orient MY }
+        u_bank_a_high   { set x [expr {$west_face - $width}]; set y 21.6; set orient MY }
+        u_edge_store    { set x $west_column;                  set y 43.2; set orient MY }
+        u_bank_b_low    { set x $east_column;                  set y 0;    set orient R0 }
+        u_bank_b_high   { set x $east_column;                  set y 21.6; set orient R0 }
+        u_input_buffer  { set x $east_column;                  set y 43.2; set orient R0 }
+        u_output_buffer {
+            set channel [expr {$east_column - $west_face - $width}]
+            set x [expr {$west_face + 0.55 * $channel}]
+            set y [expr {floor(($core_height - $height) / $row_height) * $row_height}]
+            set orient MY
+        }
+        default { error "floorplan: unknown macro role $role" }
+    }
+    set x [snap $x 0.054]
+    set y [expr {$core_bottom + $y}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    incr placed
+}
+puts "floorplan: $placed macros placed"
+
+# Room for hold buffers in front of macro pins
+#
+# The blockage starts clear of the row-end caps, which may not lie under it.
+foreach inst $macros {
+    set box [$inst getBBox]
+    set lower [expr {[$box yMin] / 1000.0}]
+    set upper [expr {[$box yMax] / 1000.0}]
+    if {[$inst getOrient] eq "MY"} {
+        set face [expr {[$box xMax] / 1000.0 + $tap_macro_halo + 0.54}]
+        set region [list $face $lower [expr {$face + $macro_pin_room}] $upper]
+    } else {
+        set face [expr {[$box xMin] / 1000.0 - $tap_macro_halo - 0.54}]
+        set region [list [expr {$face - $macro_pin_room}] $lower $face $upper]
+    }
+    create_blockage -region $region -max_density $macro_pin_room_density
+}
+
+# Taps
+#
+# Row pieces narrower than the limit are removed, because the tap cell rule
+# cannot be met in them.
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
+    -halo_width_x $tap_macro_halo -halo_width_y $tap_macro_halo -row_min_width $narrow_gap_limit
+
+# Pins
+set clock_y [expr {$die_height / 2}]
+place_pin -pin_name clk_core -layer $pin_layer_horizontal -location [list 0 $clock_y] -force_to_die_boundary
+place_pin -pin_name clk_reg -layer $pin_layer_horizontal -location [list 0 [expr {$clock_y - 8}]] -force_to_die_boundary
+for {set engine 0} {$engine < $engines} {incr engine} {
+    set left [expr {[slot_left $engine] + $slot_back_gap / 2 + 33.25 + 2}]
+    set right [expr {[slot_left $engine] + $slot_width - $slot_back_gap / 2 - 16.72 - 2}]
+    set north {}
+    set south {}
+    for {set bit [expr {6 * $engine}]} {$bit < 6 * $engine + 6} {incr bit} {
+        lappend north "det_llr\[$bit\]" "det_ext\[$bit\]"
+        lappend south "ldpc_apri\[$bit\]" "ldpc_ext\[$bit\]"
+    }
+    lappend north "det_valid\[$engine\]" "det_start\[$engine\]" "det_ext_valid\[$engine\]"
+    lappend south "ldpc_valid\[$engine\]" "ldpc_start\[$engine\]" "ldpc_ext_valid\[$engine\]"
+    set_io_pin_constraint -pin_names $north -region top:$left-$right
+    set_io_pin_constraint -pin_names $south -region bottom:$left-$right
+}
+set west {}
+foreach port [$block getBTerms] {
+    if {[regexp {^(reg_|rst_|scan_)} [$port getName]]} {
+        lappend west [$port getName]
+    }
+}
+set_io_pin_constraint -pin_names $west -region left:*
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# Scan flops
+source flow/scan_swap.tcl
+
+# Save
+file mkdir $build_dir/reports
+report_design_area
+write_db $build_dir/1_floorplan.odb
+write_def $build_dir/1_floorplan.def

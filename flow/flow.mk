@@ -1,0 +1,81 @@
+# Implementation flow through placement
+
+FLOW_DIR := build/flow
+KEY_DIR := $(FLOW_DIR)/keys
+FLOW_THREADS ?= 8
+export FLOW_THREADS
+
+DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])' 2>/dev/null)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+CONSTRAINTS := constraints/scd_func.sdc constraints/scd_shift.sdc
+FLOW_COMMON := flow/settings.tcl flow/read_design.tcl $(CONSTRAINTS)
+
+SYNTH_NETLIST := $(FLOW_DIR)/synth/scd.v
+FLOORPLAN_DEF := $(FLOW_DIR)/1_floorplan.def
+GRID_DEF := $(FLOW_DIR)/2_grid.def
+PLACED_DEF := $(FLOW_DIR)/3_place.def
+
+.PHONY: synth floorplan grid place check-floorplan check-floorplan-fails flow-picture flow-early flow-clean FORCE
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_DEF)
+grid: $(GRID_DEF)
+place: $(PLACED_DEF)
+
+# Rewrite a key only when the content of its inputs changes, so that a fresh
+# checkout over a kept build folder reruns nothing.
+define content_key
+	@mkdir -p $(KEY_DIR)
+	@test -n "$(strip $(2))" || { echo "flow: no inputs for $(1)"; exit 1; }
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "flow: $(notdir $(1)) changed"; fi
+endef
+
+$(KEY_DIR)/synth.key: FORCE
+	$(call content_key,$@,design.json $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl flow/settings.tcl)
+
+$(KEY_DIR)/floorplan.key: $(SYNTH_NETLIST) FORCE
+	$(call content_key,$@,$(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl)
+
+$(KEY_DIR)/grid.key: $(FLOORPLAN_DEF) FORCE
+	$(call content_key,$@,$(FLOORPLAN_DEF) $(FLOW_COMMON) flow/power_grid.tcl)
+
+$(KEY_DIR)/place.key: $(GRID_DEF) FORCE
+	$(call content_key,$@,$(GRID_DEF) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl tools/repair_design.tcl)
+
+$(SYNTH_NETLIST): $(KEY_DIR)/synth.key
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) $(@D) constraints/scd_func.sdc $(DESIGN_TOP) $(RTL_FILES) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	python3 scripts/netlist_census.py $@ | tee $(@D)/reports/census.txt
+
+$(FLOORPLAN_DEF): $(KEY_DIR)/floorplan.key
+	$(PLACE_AND_ROUTE) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || { tail -20 $(FLOW_DIR)/floorplan.log; exit 1; }
+
+$(GRID_DEF): $(KEY_DIR)/grid.key
+	$(PLACE_AND_ROUTE) flow/power_grid.tcl > $(FLOW_DIR)/power_grid.log 2>&1 || { tail -20 $(FLOW_DIR)/power_grid.log; exit 1; }
+
+$(PLACED_DEF): $(KEY_DIR)/place.key
+	$(PLACE_AND_ROUTE) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; }
+	python3 scripts/netlist_census.py $(FLOW_DIR)/3_place.v | tee $(FLOW_DIR)/reports/place_census.txt
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan: $(PLACED_DEF)
+	CHECK_DEF=$(PLACED_DEF) openroad -exit -no_init scripts/check_floorplan.tcl
+
+flow-picture: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(FLOW_DIR)/placed.png \
+	    openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	cp $(FLOW_DIR)/placed.png runs/scd_placed.png
+
+flow-early: $(PLACED_DEF)
+	signoff run signoff/scd.toml --early $(PLACED_DEF)
+
+flow-clean:
+	rm -rf $(FLOW_DIR)
+
+# Show that the check fails on targets the layout does not meet
+check-floorplan-fails: $(PLACED_DEF)
+	@if CHECK_DEF=$(PLACED_DEF) CHECK_SETTINGS=tests/cases/floorplan_wrong_targets.tcl \
+	    openroad -exit -no_init scripts/check_floorplan.tcl; then \
+	    echo "check_floorplan passed wrong targets"; exit 1; \
+	else echo "check_floorplan failed wrong targets as it must"; fi

@@ -1,0 +1,10 @@
+# Libraries and constraints for every stage
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+set_thread_count $flow_threads

@@ -1,0 +1,271 @@
+# Floorplan and scan check
+
+source flow/settings.tcl
+if {[info exists ::env(CHECK_SETTINGS)]} {
+    source $::env(CHECK_SETTINGS)
+}
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set failures 0
+
+proc verdict {name passed detail} {
+    global failures
+    if {$passed} {
+        puts "PASS $name: $detail"
+    } else {
+        puts "FAIL $name: $detail"
+        incr failures
+    }
+}
+
+proc microns {value} {
+    global units
+    expr {double($value) / $units}
+}
+
+# Outline and slots
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set slot_width [expr {($core_width - $west_end_width) / $engines}]
+verdict outline [expr {abs([microns [$core dx]] - $core_width) < 0.01 && abs([microns [$core dy]] - $core_rows * $row_height) < 0.01}] \
+    [format "core %.2f x %.2f um" [microns [$core dx]] [microns [$core dy]]]
+
+# Utilization of cells, taps and macros over the core
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+        continue
+    }
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    }
+}
+set utilization [expr {100.0 * $cell_area / $core_area}]
+verdict utilization [expr {$utilization >= $target_utilization - $utilization_tolerance && $utilization <= $placed_utilization_limit}] \
+    [format "%.1f%% (start %.0f%%, placed at most %.0f%%)" $utilization $target_utilization $placed_utilization_limit]
+
+# Macro slots and orientation
+set expected {u_bank_a_low MY u_bank_a_high MY u_edge_store MY u_bank_b_low R0 u_bank_b_high R0 u_input_buffer R0 u_output_buffer MY}
+set wrong {}
+foreach inst $macros {
+    set name [$inst getName]
+    if {![regexp {^g_engine\\?\[(\d+)\\?\]\.u_engine\.(\w+)\.u_macro$} $name -> engine role] || ![dict exists $expected $role]} {
+        lappend wrong "$name unknown"
+        continue
+    }
+    set box [$inst getBBox]
+    set left [expr {$core_left + $west_end_width + $engine * $slot_width}]
+    set right [expr {$left + $slot_width}]
+    if {[$inst getOrient] ne [dict get $expected $role]} {
+        lappend wrong "$name [$inst getOrient]"
+    }
+    if {[microns [$box xMin]] < $left - 0.01 || [microns [$box xMax]] > $right + 0.01} {
+        lappend wrong "$name outside slot $engine"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend wrong "$name not fixed"
+    }
+}
+verdict macros [expr {[llength $macros] == 7 * $engines && ![llength $wrong]}] \
+    "[llength $macros] macros [join $wrong {, }]"
+
+# Keep-outs in front of macro pins and around macros
+set room 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        incr room
+    }
+}
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keep [$macro getBBox]
+        set halo [expr {round($tap_macro_halo * $units) - 1}]
+        if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+            [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+            incr intruders
+        }
+    }
+}
+verdict keep-outs [expr {$room == [llength $macros] && $intruders == 0}] \
+    "$room pin-room blockages, $intruders cells inside a macro halo"
+
+# Pin sides
+set misplaced {}
+set top [$die yMax]
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    set pins [$port getBPins]
+    if {![llength $pins]} {
+        lappend misplaced "$name unplaced"
+        continue
+    }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    set layer [[$box getTechLayer] getRoutingLevel]
+    set side west
+    if {[$box yMax] >= $top} {
+        set side north
+    } elseif {[$box yMin] <= [$die yMin]} {
+        set side south
+    } elseif {[$box xMax] >= [$die xMax]} {
+        set side east
+    }
+    set want west
+    if {[regexp {^det_\w+\[(\d+)\]$} $name -> bit]} {
+        set want north
+    } elseif {[regexp {^ldpc_\w+\[(\d+)\]$} $name -> bit]} {
+        set want south
+    }
+    if {$side ne $want} {
+        lappend misplaced "$name on $side"
+    } elseif {$want ne "west"} {
+        set lane [expr {[string match *valid* $name] || [string match *start* $name] ? $bit : $bit / 6}]
+        set left [expr {$core_left + $west_end_width + $lane * $slot_width}]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        if {$x < $left || $x > $left + $slot_width} {
+            lappend misplaced "$name outside slot $lane"
+        }
+    }
+    if {$layer > [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]} {
+        lappend misplaced "$name above $top_signal_layer"
+    }
+}
+verdict pins [expr {![llength $misplaced]}] "[llength [$block getBTerms]] ports [join [lrange $misplaced 0 9] {, }]"
+
+# Routing layers
+set supply_top 0
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach wire [$net getSWires] {
+        foreach shape [$wire getWires] {
+            if {[$shape isVia]} {
+                continue
+            }
+            set layer [$shape getTechLayer]
+            if {[$layer getType] eq "ROUTING"} {
+                set supply_top [expr {max($supply_top, [$layer getRoutingLevel])}]
+            }
+        }
+    }
+}
+set limit [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]
+verdict layers [expr {[lindex [split $signal_layers -] 1] eq $top_signal_layer && $limit == 7 && $supply_top == 7}] \
+    "signals $signal_layers, supply straps up to M$supply_top"
+
+# Scan chains
+#
+# Each chain is traced from its input port, through the SI pin of every
+# flop and the lock-up latch, to its output port.
+#
+# Buffers and inverters that repair put on the chain are passed through.
+proc next_element {net} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} {
+                continue
+            }
+            set name [[$pin getMTerm] getName]
+            set cell [[[$pin getInst] getMaster] getName]
+            if {($name eq "SI" && [string match SDFH* $cell]) || ($name eq "D" && [string match DLL* $cell])} {
+                return [list pin $pin]
+            }
+            if {[regexp {^(BUF|HB|INV|CKINV)} $cell]} {
+                set out [[[$pin getInst] findITerm Y] getNet]
+                if {$out ne "NULL"} {
+                    lappend nets $out
+                }
+            }
+        }
+        foreach port [$net getBTerms] {
+            if {[string match scan_out* [$port getName]]} {
+                return [list port $port]
+            }
+        }
+    }
+    return {}
+}
+set chained {}
+set lengths {}
+set problems {}
+set latches 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    set length 0
+    set last ""
+    set ends 0
+    while {$net ne "NULL"} {
+        lassign [next_element $net] kind found
+        if {$kind eq "port"} {
+            set ends [expr {[$found getName] eq "scan_out\[$chain\]"}]
+            break
+        }
+        if {$kind ne "pin"} {
+            break
+        }
+        set inst [$found getInst]
+        if {[dict exists $chained [$inst getName]]} {
+            lappend problems "loop in chain $chain"
+            break
+        }
+        dict set chained [$inst getName] $chain
+        if {[string match DLL* [[$inst getMaster] getName]]} {
+            incr latches
+            set net [[$inst findITerm Q] getNet]
+        } else {
+            incr length
+            set last [$inst getName]
+            set net [[$inst findITerm QN] getNet]
+        }
+    }
+    if {!$ends} {
+        lappend problems "chain $chain does not reach scan_out\[$chain\]"
+    }
+    if {[string match $sync_first_pattern [lindex [split $last \$] 0]]} {
+        lappend problems "chain $chain ends on $last"
+    }
+    lappend lengths $length
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr scan_flops
+        if {![dict exists $chained [$inst getName]]} {
+            lappend problems "[$inst getName] on no chain"
+        }
+    }
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+set mean [expr {double([tcl::mathop::+ {*}$lengths]) / [llength $lengths]}]
+set spread [expr {$mean > 0 ? ($longest - $shortest) / $mean : 1.0}]
+verdict scan [expr {![llength $problems] && $spread <= $scan_balance_limit && $latches == 1 && $scan_flops > 0}] \
+    [format "%d chains of %d to %d flops (spread %.1f%%), %d scan flops, %d lock-up latch %s" \
+        $scan_chains $shortest $longest [expr {100 * $spread}] $scan_flops $latches [join [lrange $problems 0 5] {, }]]
+
+if {$failures} {
+    puts "check_floorplan: $failures checks failed"
+    exit 1
+}
+puts "check_floorplan: all checks passed"
