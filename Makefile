@@ -4,3 +4,6 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include tests/bench.mk
+include ci.mk
+-include checks/checks.mk

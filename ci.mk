@@ -1,0 +1,20 @@
+# Continuous integration
+
+CI_DIR := build/ci
+
+.PHONY: ci ci-function ci-flow ci-early
+
+ci: ci-function ci-flow ci-early
+	@echo "ci: all steps passed"
+
+# Lock, design description and testbench
+ci-function:
+	signoff run signoff/scd.toml --only lock,design,bench --out $(CI_DIR)/function
+
+# Flow at full size and its floorplan and scan targets
+ci-flow: place
+	$(MAKE) check-floorplan check-floorplan-fails
+
+# Constraints and taps on the placed design
+ci-early: place
+	signoff run signoff/scd.toml --early $(PLACED_DEF) --out $(CI_DIR)/early
