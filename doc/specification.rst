@@ -187,9 +187,11 @@ RUN           Window starts begin passes as described above. A window start
 ============  ==================================================================
 
 The idle period before RUN marks a codeword boundary. It must be longer than
-any gap inside a pass or between back-to-back passes, so the SoC keeps every
-such gap under 256 cycles and provides at least 256 idle cycles before it
-restarts a stream after a re-arm. After a core reset, a framing error or a
+any gap inside a pass, so the SoC keeps every gap inside a pass under 256
+cycles, and after a re-arm restarts the stream at the first pass of a
+codeword, after at least 256 idle cycles. A window dropped for an empty queue
+leaves both contexts as they were, so firmware can queue the lost pass again
+after the re-arm. After a core reset, a framing error or a
 late descriptor, firmware therefore re-arms the block, queues the first pass of
 a codeword, and has the stream restarted after a pause. This avoids a pass
 that starts in the middle of another.

@@ -175,7 +175,7 @@ module scd_edge_store_control #(
 
   // Check one access per cycle
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset === 1'b0) begin
       assert ($countones({forward_read, backward_read, update_start, write_now}) <= 1)
         else $error("edge store has more than one access in a cycle");
       assert (!(update_deferred && (forward_read || backward_read)))

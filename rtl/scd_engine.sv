@@ -805,7 +805,7 @@ module scd_engine #(
 
   // Check the forward banks and the backward pipeline
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset === 1'b0) begin
       assert (!(alpha_write && alpha_read && alpha_bank == alpha_read_bank))
         else $error("forward bank read by the backward pass while written");
       assert (!(bit_last && issue_valid && issue_index != 7'd0))

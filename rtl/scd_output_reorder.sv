@@ -200,7 +200,7 @@ module scd_output_reorder (
 
   // Check one access per cycle
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset === 1'b0) begin
       assert ($countones({write_plain, write_shifted, read_request}) <= 1)
         else $error("output buffer has more than one access in a cycle");
     end

@@ -174,7 +174,7 @@ module scd_scheduler #(
 
   // Check the engine answers
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset === 1'b0) begin
       assert (!push_result[1] || (phase == WAIT && held_kind == KIND_PUSH && wait_count == 4'(ENGINES + 1)))
         else $error("push result outside its cycle");
       assert (!read_answer[16] || (phase == WAIT && held_kind == KIND_READ && wait_count == 4'(ENGINES + 1) + 4'(held_payload[2:0])))

@@ -67,7 +67,7 @@ module scd_seed_receiver (
 
   // Check the message framing
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset === 1'b0) begin
       assert (beat == 4'd0 || link_valid)
         else $error("seed message shorter than nine beats");
       assert (!(link_valid && beat == 4'd0 && pending && !written))

@@ -50,7 +50,7 @@ module scd_seed_sender (
 
   // Check that messages do not overlap
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset === 1'b0) begin
       assert (!(start && beat != 4'd0))
         else $error("seed message started while one is being sent");
       assert (!(load && beat != 4'd0))
