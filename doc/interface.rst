@@ -69,27 +69,49 @@ order, and a request that needs the core takes up to 40 ``clk_reg`` cycles.
 Register map
 ~~~~~~~~~~~~
 
-===========  ============  ======  ==============================================================
-address      name          access  fields
-===========  ============  ======  ==============================================================
-0x00         ``ID``        R       ``[31:16]`` 0x5CD0, ``[15:8]`` revision 1, ``[7:0]`` ENGINES
-0x04         ``CTRL``      W       ``[0] ARM``: 1 re-arms the scheduler (HALT to WAIT_IDLE).
-                                   ``[1]`` is reserved for the a-priori scaling enable and reads
-                                   0. Reads return 0.
-0x08         ``LIMITS``    R/W     ``[3:0] HLIM`` (reset 10), ``[12:8] XLIM`` (reset 31)
-0x0C         ``DESC``      W       ``[0] CONTEXT``, ``[1] FIRST``, ``[2] APRI``,
-                                   ``[12:8] COUNT`` (N - 1). A write queues a descriptor. Reads
-                                   return 0.
-0x10         ``STATUS``    R/W1C   ``[0] READY`` (R), ``[1] DESC_REFUSED``,
-                                   ``[2] LIMIT_REFUSED`` (sticky, write 1 to clear)
-0x14         ``SCHED``     R       ``[1:0] STATE`` (0 HALT, 1 WAIT_IDLE, 2 RUN),
-                                   ``[2] PASS`` (the running pass has slots left),
-                                   ``[4:3] QUEUE`` (0 to 2), ``[9:5] SLOT`` (its next
-                                   slot), ``[10] CONTEXT`` (its context). SLOT and
-                                   CONTEXT read 0 while PASS is 0.
-0x40 + 0x20e + 4k  counters    R/W     engine ``e`` (0 to 5), counter ``k`` (0 to 4), 16 bits,
-                                   saturating at 0xFFFF. A write of any value clears it.
-===========  ============  ======  ==============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 9 61
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x00
+     - ``ID``
+     - R
+     - ``[31:16]`` 0x5CD0, ``[15:8]`` revision 1, ``[7:0]`` ENGINES
+   * - 0x04
+     - ``CTRL``
+     - W
+     - ``[0] ARM``: 1 re-arms the scheduler (HALT to WAIT_IDLE). ``[1]`` is
+       reserved for the a-priori scaling enable and reads 0. Reads return 0.
+   * - 0x08
+     - ``LIMITS``
+     - R/W
+     - ``[3:0] HLIM`` (reset 10), ``[12:8] XLIM`` (reset 31)
+   * - 0x0C
+     - ``DESC``
+     - W
+     - ``[0] CONTEXT``, ``[1] FIRST``, ``[2] APRI``, ``[12:8] COUNT``
+       (N - 1). A write queues a descriptor. Reads return 0.
+   * - 0x10
+     - ``STATUS``
+     - R/W1C
+     - ``[0] READY`` (R), ``[1] DESC_REFUSED``, ``[2] LIMIT_REFUSED`` (sticky,
+       write 1 to clear)
+   * - 0x14
+     - ``SCHED``
+     - R
+     - ``[1:0] STATE`` (0 HALT, 1 WAIT_IDLE, 2 RUN), ``[2] PASS`` (the running
+       pass has slots left), ``[4:3] QUEUE`` (0 to 2), ``[9:5] SLOT`` (its next
+       slot), ``[10] CONTEXT`` (its context). SLOT and CONTEXT read 0 while
+       PASS is 0.
+   * - 0x40 + 0x20e + 4k
+     - counters
+     - R/W
+     - engine ``e`` (0 to 5), counter ``k`` (0 to 4), 16 bits, saturating at
+       0xFFFF. A write of any value clears it.
 
 The counters of engine ``e`` are:
 
@@ -104,7 +126,11 @@ k    counter                 counts
 ===  ======================  ====================================================================
 
 Reads of any other address return 0, and writes to them are ignored. Every
-request is acknowledged.
+request is acknowledged, and ``reg_rdata`` is zero on the acknowledge of a
+write. Unused bits of a register read 0. A sticky bit that a request sets is
+visible from that request's ``reg_ack`` on. ``WINDOWS`` counts a window when
+it is committed, and the two saturation counters count each bit as it leaves
+the block.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
