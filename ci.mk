@@ -7,9 +7,9 @@ CI_DIR := build/ci
 ci: ci-function ci-flow ci-early
 	@echo "ci: all steps passed"
 
-# Lock, design description and testbench
+# Lock, design description, testbench, coverage and mutants
 ci-function:
-	signoff run signoff/scd.toml --only lock,design,bench --out $(CI_DIR)/function
+	signoff run signoff/scd.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/function
 
 # Flow at full size and its floorplan and scan targets
 ci-flow: place
