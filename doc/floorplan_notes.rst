@@ -62,6 +62,11 @@ the input buffer. It leaves 19.1 um of rows on its west side (edge store
 pins) and 15.6 um on its east side (input and output buffer pins), so both
 strips stay above the 14 um that a tapped row piece needs.
 
+The macros of a column stand 0.96 um apart, under a placement blockage,
+because the router cannot reach the lowest and highest pins of two macros that
+abut. Every macro origin lies on the M4 track pitch (0.048 um), so that all of
+its pins lie on tracks.
+
 In front of the pin edge of every macro, a partial placement blockage of
 4 um at 40% density keeps room for hold buffers, about five for each macro
 input. It starts 1.08 um from the macro, clear of the row-end caps. Taps
@@ -109,8 +114,47 @@ west edge. Chain 11 ends with the register-domain flops, behind a lock-up
 latch on the core clock, and ``scan_out[11]`` is timed on ``clk_reg``. The
 first stage of every synchronizer is followed directly by its second stage.
 The four flops with an asynchronous clear in the reset synchronizers have no
-scan twin and are on no chain. The chain order is written to
+scan twin, so each gets an AO22 in front of its D input that selects the chain
+while ``scan_en`` is high. Their reset is held off by ``scan_mode``. The chain order is written to
 ``build/flow/reports/scan_chains.txt``.
+
+Clock tree
+----------
+
+``clk_core`` enters at mid height on the west edge and runs on a buffered
+trunk, one buffer about every 80 um, to the middle of the engine array. There
+it splits into a west and an east branch, each of which feeds the taps of
+three engine slots. Every tap stands in its slot's channel at mid height. The
+west end hangs on the west branch through a repeater. The trunk, branch and
+tap buffers are placed by the flow from the macro columns and are fixed.
+
+The tree builder then makes the leaf trees. The trees behind the clock gates
+are built first, the SRAM gates included, so that the taps' trees count the
+time behind each gate and hang the gates higher up. After that, a tap whose
+registers are clocked early gets buffers ahead of it until all taps are
+within one buffer's delay. ``clk_reg`` gets its own small tree, delayed to
+the core's mean arrival because both clock pins are driven in step in
+``shift``.
+
+=============================  ==========================================
+item                           target
+=============================  ==========================================
+skew of ``clk_core``           60 ps at every corner
+port registers                 within 25 ps of the mean arrival (the
+                               specification allows 35 ps)
+clock wires                    estimated on M5
+=============================  ==========================================
+
+Routing
+-------
+
+Signals and clocks are routed on M2 to M7. After the tree, timing is
+repaired at both corners in both modes, setup first and then hold with a
+margin of 5 ps. Global routing must end without overflow before the detailed
+route starts. The final stage fills the rows, connects the supplies and
+writes ``build/flow/final/scd.def``, then streams
+``build/flow/final/scd.gds`` with the platform's layer map, keeping every
+cell as an instance.
 
 Checks
 ------
@@ -123,3 +167,10 @@ synchronizer's first stage). ``make check-floorplan-fails`` runs the same
 check against targets that the layout does not meet
 (``tests/cases/floorplan_wrong_targets.tcl``) and passes only if the check
 fails.
+
+``make check-flow`` reads the reports of the routed design and fails on an
+unconstrained endpoint, a constraint that matches nothing, a placement fault,
+an open supply pin or grid fault, an unrouted net, a router violation or
+negative slack in any mode and corner, unless ``signoff/pending`` lists the
+item. ``make check-flow-fails`` runs it on the reports of a bad route
+(``tests/cases/flow_bad_route``) and passes only if the check fails.

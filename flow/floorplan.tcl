@@ -43,6 +43,14 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     }
 }
+# Macro pins lie on every M4 track when the macro's origin is on the track
+# pitch, so each origin is lifted to the next multiple of it.
+set pin_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $macro_pin_layer]]
+set pin_track_pitch [expr {[lindex [$pin_grid getGridPatternY 0] 2] / 1000.0}]
+# Stack the columns with a gap, because the router cannot reach the lowest
+# and highest pins of two macros that abut.
+set second_row [expr {21.6 + $macro_stack_gap}]
+set third_row [expr {43.2 + 2 * $macro_stack_gap}]
 set placed 0
 foreach inst $macros {
     set name [$inst getName]
@@ -58,12 +66,12 @@ foreach inst $macros {
     set west_face [expr {$west_column + 33.25}]
     set east_column [expr {$right - $slot_back_gap / 2 - 16.72}]
     switch $role {
-        u_bank_a_low    { set x [expr {$west_face - $width}]; set y 0;    set orient MY }
-        u_bank_a_high   { set x [expr {$west_face - $width}]; set y 21.6; set orient MY }
-        u_edge_store    { set x $west_column;                  set y 43.2; set orient MY }
-        u_bank_b_low    { set x $east_column;                  set y 0;    set orient R0 }
-        u_bank_b_high   { set x $east_column;                  set y 21.6; set orient R0 }
-        u_input_buffer  { set x $east_column;                  set y 43.2; set orient R0 }
+        u_bank_a_low    { set x [expr {$west_face - $width}]; set y 0;          set orient MY }
+        u_bank_a_high   { set x [expr {$west_face - $width}]; set y $second_row; set orient MY }
+        u_edge_store    { set x $west_column;                  set y $third_row;  set orient MY }
+        u_bank_b_low    { set x $east_column;                  set y 0;          set orient R0 }
+        u_bank_b_high   { set x $east_column;                  set y $second_row; set orient R0 }
+        u_input_buffer  { set x $east_column;                  set y $third_row;  set orient R0 }
         u_output_buffer {
             set channel [expr {$east_column - $west_face - $width}]
             set x [expr {$west_face + 0.55 * $channel}]
@@ -73,7 +81,7 @@ foreach inst $macros {
         default { error "floorplan: unknown macro role $role" }
     }
     set x [snap $x 0.054]
-    set y [expr {$core_bottom + $y}]
+    set y [expr {ceil(($core_bottom + $y) / $pin_track_pitch - 1e-6) * $pin_track_pitch}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
     incr placed
@@ -95,6 +103,20 @@ foreach inst $macros {
         set region [list [expr {$face - $macro_pin_room}] $lower $face $upper]
     }
     create_blockage -region $region -max_density $macro_pin_room_density
+}
+
+# Keep cells out of the gaps between stacked macros
+foreach inst $macros {
+    set box [$inst getBBox]
+    set top [expr {[$box yMax] / 1000.0}]
+    foreach other $macros {
+        set other_box [$other getBBox]
+        set bottom [expr {[$other_box yMin] / 1000.0}]
+        if {$other ne $inst && [$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] &&
+            $bottom > $top && $bottom - $top < 2 * $macro_stack_gap} {
+            create_blockage -region [list [expr {[$box xMin] / 1000.0}] $top [expr {[$box xMax] / 1000.0}] $bottom]
+        }
+    }
 }
 
 # Taps

@@ -1,4 +1,4 @@
-# Implementation flow through placement
+# Implementation flow
 
 FLOW_DIR := build/flow
 KEY_DIR := $(FLOW_DIR)/keys
@@ -14,13 +14,27 @@ SYNTH_NETLIST := $(FLOW_DIR)/synth/scd.v
 FLOORPLAN_DEF := $(FLOW_DIR)/1_floorplan.def
 GRID_DEF := $(FLOW_DIR)/2_grid.def
 PLACED_DEF := $(FLOW_DIR)/3_place.def
+CTS_DEF := $(FLOW_DIR)/4_cts.def
+GROUTE_DEF := $(FLOW_DIR)/5_1_groute.def
+ROUTED_DEF := $(FLOW_DIR)/5_2_route.def
+ECO_DEF := $(FLOW_DIR)/5_3_eco.def
+ROUTED_STAGE ?= 5_2_route
+export ROUTED_STAGE
+FINAL_DEF := $(FLOW_DIR)/final/scd.def
+FINAL_GDS := $(FLOW_DIR)/final/scd.gds
+LAYOUT_COMMON := $(FLOW_COMMON) flow/read_corners.tcl flow/read_modes.tcl flow/clock_report.tcl
 
-.PHONY: synth floorplan grid place check-floorplan check-floorplan-fails flow-picture flow-early flow-clean FORCE
+.PHONY: synth floorplan grid place cts groute route final eco check-flow check-flow-fails route-picture check-floorplan check-floorplan-fails flow-picture flow-early flow-clean FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DEF)
 grid: $(GRID_DEF)
 place: $(PLACED_DEF)
+cts: $(CTS_DEF)
+groute: $(GROUTE_DEF)
+route: $(ROUTED_DEF)
+final: $(FINAL_GDS)
+eco: $(ECO_DEF)
 
 # Rewrite a key only when the content of its inputs changes, so that a fresh
 # checkout over a kept build folder reruns nothing.
@@ -43,6 +57,21 @@ $(KEY_DIR)/grid.key: $(FLOORPLAN_DEF) FORCE
 $(KEY_DIR)/place.key: $(GRID_DEF) FORCE
 	$(call content_key,$@,$(GRID_DEF) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl tools/repair_design.tcl)
 
+$(KEY_DIR)/cts.key: $(PLACED_DEF) FORCE
+	$(call content_key,$@,$(PLACED_DEF) $(LAYOUT_COMMON) flow/clock_tree.tcl)
+
+$(KEY_DIR)/groute.key: $(CTS_DEF) FORCE
+	$(call content_key,$@,$(CTS_DEF) $(LAYOUT_COMMON) flow/global_route.tcl)
+
+$(KEY_DIR)/route.key: $(GROUTE_DEF) FORCE
+	$(call content_key,$@,$(GROUTE_DEF) $(LAYOUT_COMMON) flow/detailed_route.tcl)
+
+$(KEY_DIR)/eco.key: $(ROUTED_DEF) FORCE
+	$(call content_key,$@,$(ROUTED_DEF) $(LAYOUT_COMMON) flow/eco.tcl)
+
+$(KEY_DIR)/final.key: $(FLOW_DIR)/$(ROUTED_STAGE).def FORCE
+	$(call content_key,$@,$(FLOW_DIR)/$(ROUTED_STAGE).def $(LAYOUT_COMMON) flow/final.tcl flow/stream_gds.py)
+
 $(SYNTH_NETLIST): $(KEY_DIR)/synth.key
 	@mkdir -p $(@D)
 	$(SYNTHESIZE) $(@D) constraints/scd_func.sdc $(DESIGN_TOP) $(RTL_FILES) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
@@ -58,14 +87,48 @@ $(PLACED_DEF): $(KEY_DIR)/place.key
 	$(PLACE_AND_ROUTE) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; }
 	python3 scripts/netlist_census.py $(FLOW_DIR)/3_place.v | tee $(FLOW_DIR)/reports/place_census.txt
 
+$(CTS_DEF): $(KEY_DIR)/cts.key
+	$(PLACE_AND_ROUTE) flow/clock_tree.tcl > $(FLOW_DIR)/clock_tree.log 2>&1 || { tail -20 $(FLOW_DIR)/clock_tree.log; exit 1; }
+
+$(GROUTE_DEF): $(KEY_DIR)/groute.key
+	$(PLACE_AND_ROUTE) flow/global_route.tcl > $(FLOW_DIR)/global_route.log 2>&1 || { tail -20 $(FLOW_DIR)/global_route.log; exit 1; }
+
+$(ROUTED_DEF): $(KEY_DIR)/route.key
+	$(PLACE_AND_ROUTE) flow/detailed_route.tcl > $(FLOW_DIR)/detailed_route.log 2>&1 || { tail -20 $(FLOW_DIR)/detailed_route.log; exit 1; }
+
+$(ECO_DEF): $(KEY_DIR)/eco.key
+	$(PLACE_AND_ROUTE) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
+
+$(FINAL_DEF): $(KEY_DIR)/final.key
+	$(PLACE_AND_ROUTE) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 || { tail -20 $(FLOW_DIR)/final.log; exit 1; }
+
+$(FINAL_GDS): $(FINAL_DEF)
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ > $(FLOW_DIR)/stream_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/stream_gds.log; exit 1; }
+
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) openroad -exit -no_init scripts/check_floorplan.tcl
 
 flow-picture: $(PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(FLOW_DIR)/placed.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(FLOW_DIR)/placed.png PICTURE_RESOLUTION=1.0 \
 	    openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	cp $(FLOW_DIR)/placed.png runs/scd_placed.png
+
+# Fail on what the routed design must not have, unless signoff/pending lists it
+check-flow: $(ROUTED_DEF)
+	python3 scripts/check_flow.py
+
+# Show that the flow check fails on reports of a bad route
+check-flow-fails:
+	@if python3 scripts/check_flow.py --reports tests/cases/flow_bad_route --log tests/cases/flow_bad_route/route.log \
+	    --pending tests/cases/flow_bad_route/pending; then \
+	    echo "check_flow passed a bad route"; exit 1; \
+	else echo "check_flow failed a bad route as it must"; fi
+
+route-picture: $(ROUTED_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTED_DEF) PICTURE_PNG=$(FLOW_DIR)/routed.png PICTURE_RESOLUTION=1.3 \
+	    openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/route_picture.log 2>&1
+	cp $(FLOW_DIR)/routed.png runs/scd_routed.png
 
 flow-early: $(PLACED_DEF)
 	signoff run signoff/scd.toml --early $(PLACED_DEF)

@@ -42,14 +42,66 @@ proc output_net {inst} {
     return $net
 }
 
+# Feed a flop's scan input
+#
+# A flop without SI gets an AO22 in front of D that takes the chain while
+# scan_en is high. Its other leg needs scan_en inverted, made once.
+proc scan_input {inst net} {
+    global scan_mux_cell scan_inverter_cell
+    set pin [$inst findITerm SI]
+    if {$pin ne "NULL"} {
+        $pin connect $net
+        return
+    }
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    lassign [centre $inst] x y
+    set enable [[$block findBTerm scan_en] getNet]
+    set shift_off [$block findNet scan_en_inverted]
+    if {$shift_off eq "NULL"} {
+        set inverter [odb::dbInst_create $block [$db findMaster $scan_inverter_cell] scan_en_inverter]
+        set shift_off [odb::dbNet_create $block scan_en_inverted]
+        [$inverter findITerm A] connect $enable
+        [$inverter findITerm Y] connect $shift_off
+        $inverter setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+        $inverter setPlacementStatus PLACED
+    }
+    set base [lindex [split [$inst getName] \$] 0]
+    set data [$inst findITerm D]
+    set functional [$data getNet]
+    set mux [odb::dbInst_create $block [$db findMaster $scan_mux_cell] "${base}_scan_mux"]
+    [$mux findITerm A1] connect $functional
+    [$mux findITerm A2] connect $shift_off
+    [$mux findITerm B1] connect $net
+    [$mux findITerm B2] connect $enable
+    $data disconnect
+    set muxed [odb::dbNet_create $block "${base}_scan_d"]
+    [$mux findITerm Y] connect $muxed
+    $data connect $muxed
+    $mux setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+    $mux setPlacementStatus PLACED
+}
+
+# Second stage of a synchronizer, by the base name of its first stage
+proc second_stage {base} {
+    global synchronizer_stages
+    set leaf [lindex [split $base .] end]
+    if {![regexp {^(\w+)(.*)$} $leaf -> register rest] || ![dict exists $synchronizer_stages $register]} {
+        return ""
+    }
+    string cat [string range $base 0 end-[string length $leaf]] [dict get $synchronizer_stages $register] $rest
+}
+
 # Gather the scan flops by domain
 #
 # A synchronizer's first stage is chained straight into its own second stage,
-# so that no chain ends on it and its output feeds only the synchronizer.
+# so that no chain ends on it and its output feeds only the synchronizer. The
+# reset synchronizers' flops have an asynchronous clear and no scan twin, and
+# join the chains through a logic mux.
 set flops {core {} reg {}}
 set by_base {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![regexp {^(SDFH|DFFASRHQN)} [[$inst getMaster] getName]]} {
         continue
     }
     set port [clock_port [$inst findITerm CLK]]
@@ -64,11 +116,10 @@ set units {core {} reg {}}
 set followers {}
 foreach domain {core reg} {
     foreach inst [dict get $flops $domain] {
-        set base [lindex [split [$inst getName] \$] 0]
-        if {[string match $sync_first_pattern $base]} {
-            set partner [string map [list $sync_second_from $sync_second_to] $base]
+        set partner [second_stage [lindex [split [$inst getName] \$] 0]]
+        if {$partner ne ""} {
             if {![dict exists $by_base $partner]} {
-                error "scan: no second stage for $base"
+                error "scan: no second stage for [$inst getName]"
             }
             set second [dict get $by_base $partner]
             dict set followers [$second getName] 1
@@ -76,8 +127,7 @@ foreach domain {core reg} {
         }
     }
     foreach inst [dict get $flops $domain] {
-        set base [lindex [split [$inst getName] \$] 0]
-        if {![string match $sync_first_pattern $base] && ![dict exists $followers [$inst getName]]} {
+        if {[second_stage [lindex [split [$inst getName] \$] 0]] eq "" && ![dict exists $followers [$inst getName]]} {
             dict lappend units $domain [list $inst]
         }
     }
@@ -142,7 +192,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         $input connect $net
     }
     foreach inst $order {
-        [$inst findITerm SI] connect $net
+        scan_input $inst $net
         set net [output_net $inst]
     }
 
@@ -162,7 +212,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             lappend reg_order {*}$unit
         }
         foreach inst $reg_order {
-            [$inst findITerm SI] connect $net
+            scan_input $inst $net
             set net [output_net $inst]
         }
         lappend order {*}$reg_order

@@ -24,6 +24,12 @@ foreach macro $macro_masters {
     lappend slow_libs $platform_dir/lib/NLDM/$macro.lib
 }
 
+# Fast-corner Liberty in the same order
+#
+# The SRAMs have a typical view only, which serves both corners.
+set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
+set rc_rules $platform_dir/rcx_patterns.rules
+
 # Cells kept out of synthesis and repair
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
@@ -41,6 +47,8 @@ set west_end_width 35.1
 set engines 6
 set slot_back_gap 0.54
 set macro_pin_room 4.0
+set macro_pin_layer M4
+set macro_stack_gap 0.96
 set macro_pin_room_density 40
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -76,12 +84,32 @@ set scan_chains 12
 set scan_balance_limit 0.10
 set scan_mixed_chain 11
 set scan_lockup_cell DLLx1_ASAP7_75t_R
-set sync_first_pattern {*stage_first*}
-set sync_second_from stage_first
-set sync_second_to stage_second
+set synchronizer_stages {stage_first stage_second sync_first sync_second}
+set scan_mux_cell AO22x1_ASAP7_75t_R
+set scan_inverter_cell INVx2_ASAP7_75t_R
 
 # Placement
 set place_density 0.62
 set place_seed 1
 set setup_slack_goal -42
 set placed_utilization_limit 68.0
+
+# Clock tree
+#
+# The trunk and the taps are laid by hand, and the tree builder fills in the
+# leaves below each tap. Port registers must stay within 35 ps of the mean
+# arrival, so the taps are balanced to a few ps.
+set clock_wire_layer M5
+set clock_trunk_cell BUFx12f_ASAP7_75t_L
+set clock_trunk_spacing 80.0
+set clock_leaf_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_tap_step 16
+set clock_delay_cell HB4xp67_ASAP7_75t_L
+set clock_delay_step 60
+set hold_margin 5
+
+# Routing
+set fill_cells [lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]
+set fill_cells [concat {*}$fill_cells]
+

@@ -190,6 +190,18 @@ proc next_element {net} {
             if {($name eq "SI" && [string match SDFH* $cell]) || ($name eq "D" && [string match DLL* $cell])} {
                 return [list pin $pin]
             }
+
+            # Pass a scan mux into the flop behind it
+            if {$name eq "B1" && [string match AO22* $cell]} {
+                set out [[[$pin getInst] findITerm Y] getNet]
+                if {$out ne "NULL"} {
+                    foreach load [$out getITerms] {
+                        if {[[$load getMTerm] getName] eq "D" && [string match DFFASR* [[[$load getInst] getMaster] getName]]} {
+                            return [list pin $load]
+                        }
+                    }
+                }
+            }
             if {[regexp {^(BUF|HB|INV|CKINV)} $cell]} {
                 set out [[[$pin getInst] findITerm Y] getNet]
                 if {$out ne "NULL"} {
@@ -242,14 +254,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {!$ends} {
         lappend problems "chain $chain does not reach scan_out\[$chain\]"
     }
-    if {[string match $sync_first_pattern [lindex [split $last \$] 0]]} {
+    set leaf [lindex [split [lindex [split $last \$] 0] .] end]
+    if {[regexp {^(\w+)} $leaf -> register] && [dict exists $synchronizer_stages $register]} {
         lappend problems "chain $chain ends on $last"
     }
     lappend lengths $length
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[regexp {^(SDFH|DFFASR)} [[$inst getMaster] getName]]} {
         incr scan_flops
         if {![dict exists $chained [$inst getName]]} {
             lappend problems "[$inst getName] on no chain"

@@ -1,0 +1,186 @@
+#!/usr/bin/env python3
+"""Flow check of the routed design."""
+
+import argparse
+import os
+import re
+import sys
+import tomllib
+
+SCENES = ("func_slow", "func_fast", "shift_slow", "shift_fast")
+
+# Each check, the pending keys that excuse it, and what it reads
+CHECKS = {
+    "unconstrained": ("flow_unconstrained", "scd:constrained"),
+    "sdc_unmatched": ("flow_sdc_unmatched", "scd:sdc"),
+    "placement": ("flow_placement", "scd:placement", "scd:macros"),
+    "supply": ("flow_supply", "scd:grid"),
+    "unrouted": ("flow_unrouted", "scd:routing"),
+    "router_drc": ("flow_router_drc", "scd:routing"),
+    "setup_slack": ("flow_setup_slack", "scd:slack"),
+    "hold_slack": ("flow_hold_slack", "scd:slack"),
+}
+
+
+def read_pending(path):
+    keys = set()
+    if not os.path.exists(path):
+        return keys
+    with open(path) as pending:
+        for line in pending:
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                keys.add(words[0])
+    return keys
+
+
+def setup_groups(text):
+    """Each check_setup warning with the names listed under it."""
+    groups = []
+    for line in text.splitlines():
+        if line.startswith("Warning:"):
+            groups.append((line.strip(), []))
+        elif line.startswith("  ") and groups:
+            groups[-1][1].append(line.strip())
+    return groups
+
+
+def max_delay_ports(path):
+    """Input ports that the SDC bounds by set_max_delay alone."""
+    with open(path) as sdc:
+        return set(re.findall(r"set_max_delay .*-from \[get_ports (\S+)\]", sdc.read()))
+
+
+def unread_inputs(path):
+    """Input ports that the sign-off configuration allows to go unread."""
+    with open(path, "rb") as config:
+        settings = tomllib.load(config)
+    names = set()
+    for entry in settings.get("allow", []):
+        if entry.get("what") == "unread_input":
+            names.update(entry.get("names", []))
+    return names
+
+
+def read_summary(path):
+    values = {}
+    with open(path) as summary:
+        for line in summary:
+            words = line.split()
+            if len(words) == 2:
+                values[words[0]] = int(words[1])
+    return values
+
+
+def worst_slacks(path):
+    """Worst setup and hold slack of one scene's endpoint report."""
+    slacks = {"max": None, "min": None}
+    side = None
+    with open(path) as report:
+        for line in report:
+            if line.startswith("max_delay"):
+                side = "max"
+            elif line.startswith("min_delay"):
+                side = "min"
+            match = re.search(r"(-?\d+\.\d+) \((MET|VIOLATED)\)\s*$", line)
+            if side and match:
+                value = float(match.group(1))
+                if slacks[side] is None or value < slacks[side]:
+                    slacks[side] = value
+    return slacks
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--reports", default="build/flow/reports")
+    parser.add_argument("--log", default="build/flow/detailed_route.log")
+    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--sdc", default="constraints/scd_func.sdc")
+    parser.add_argument("--config", default="signoff/scd.toml")
+    args = parser.parse_args()
+    pending = read_pending(args.pending)
+    results = {}
+
+    # Read the reports; a missing one fails its check
+    try:
+        summary = read_summary(os.path.join(args.reports, "route_summary.txt"))
+    except OSError as error:
+        summary = {}
+        print(f"check_flow: no summary ({error})")
+    try:
+        with open(os.path.join(args.reports, "route_check_setup.txt")) as report:
+            setup_text = report.read()
+        bounded = max_delay_ports(args.sdc)
+        unread = unread_inputs(args.config)
+        faults = []
+        for heading, names in setup_groups(setup_text):
+            if "missing set_input_delay" in heading:
+                names = [name for name in names if name not in bounded]
+            elif "unconstrained endpoints" in heading:
+                names = [name for name in names if name not in unread]
+            if names:
+                faults.append(f"{heading} ({', '.join(names[:4])})")
+        results["unconstrained"] = (len(faults), faults[0] if faults else "check_setup")
+    except OSError:
+        results["unconstrained"] = (None, "no check_setup report")
+    try:
+        with open(args.log) as log:
+            unmatched = [line.strip() for line in log
+                         if re.search(r"WARNING STA-\d+\].*(not found|matches nothing|no (ports|pins|cells|nets|clocks) match)", line)]
+        results["sdc_unmatched"] = (len(unmatched), unmatched[0] if unmatched else "read_sdc")
+    except OSError:
+        results["sdc_unmatched"] = (None, "no route log")
+
+    def count(key):
+        return summary.get(key)
+
+    results["placement"] = (count("placement_faults"), "check_placement")
+    supplies = [count("unconnected_supply_pins"), count("power_grid_faults")]
+    results["supply"] = (None if None in supplies else sum(supplies), "supply pins and check_power_grid")
+    wiring = [count("unrouted_nets"), count("wiring_faults")]
+    results["unrouted"] = (None if None in wiring else sum(wiring), "unrouted nets and check_wiring")
+    results["router_drc"] = (count("router_violations"), "router report")
+
+    # Slack of every scene
+    setup = []
+    hold = []
+    for scene in SCENES:
+        path = os.path.join(args.reports, f"route_{scene}.txt")
+        if not os.path.exists(path):
+            setup.append(None)
+            hold.append(None)
+            continue
+        slacks = worst_slacks(path)
+        setup.append(slacks["max"])
+        hold.append(slacks["min"])
+    results["setup_slack"] = (None if None in setup else sum(1 for value in setup if value < 0),
+                              "worst " + ", ".join(f"{scene} {value}" for scene, value in zip(SCENES, setup)))
+    results["hold_slack"] = (None if None in hold else sum(1 for value in hold if value < 0),
+                             "worst " + ", ".join(f"{scene} {value}" for scene, value in zip(SCENES, hold)))
+
+    # Judge
+    failures = 0
+    for name, (faults, detail) in results.items():
+        excused = sorted(pending & set(CHECKS[name]))
+        if faults is None:
+            verdict = "FAIL"
+            detail = f"could not be checked ({detail})"
+        elif faults == 0:
+            verdict = "PASS"
+        elif excused:
+            verdict = "PENDING"
+            detail = f"{faults} faults, listed as {excused[0]} ({detail})"
+        else:
+            verdict = "FAIL"
+            detail = f"{faults} faults ({detail})"
+        if verdict == "FAIL":
+            failures += 1
+        print(f"{verdict} {name}: {detail}")
+    if failures:
+        print(f"check_flow: {failures} checks failed")
+        sys.exit(1)
+    print("check_flow: all checks passed")
+
+
+if __name__ == "__main__":
+    main()
