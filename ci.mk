@@ -11,9 +11,10 @@ ci: ci-function ci-flow ci-early
 ci-function:
 	signoff run signoff/scd.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/function
 
-# Flow at full size and its floorplan and scan targets
-ci-flow: place
-	$(MAKE) check-floorplan check-floorplan-fails
+# Flow at full size through detailed routing, and its own checks
+ci-flow:
+	$(MAKE) route
+	$(MAKE) check-flow check-flow-fails check-floorplan check-floorplan-fails
 
 # Constraints and taps on the placed design
 ci-early: place
