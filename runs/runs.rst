@@ -1,0 +1,50 @@
+Runs
+====
+
+Every run of the flow that decided something, at full size. Slack is the
+worst of the mode and corner named, in ps, from the layout tool's own
+extraction unless the record says otherwise. Area is standard cells without
+fill and taps, and utilization counts cells, taps and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 16 10 8 12 9 8 13
+
+   * - run
+     - RTL commit
+     - stage reached
+     - setup WNS (func SS)
+     - TNS
+     - hold WNS (func FF)
+     - overflow
+     - router DRC
+     - cells, area, utilization
+   * - ``place_01``
+     - ``4bf3150``
+     - placement
+     - +28.9
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 61,616 synthesized, 58.6%
+   * - ``place_02``
+     - ``d4ce333``
+     - placement
+     - +28.6
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 62,738 synthesized, 59.1%
+   * - ``route_01``
+     - ``c47aff0``
+     - detailed route, fill, GDS
+     - +16.6
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 72,268 placed, 10,808 um2, 60%
+
+Records: ``place_01.rst``, ``route_01.rst``.
