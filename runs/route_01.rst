@@ -18,15 +18,15 @@ hold by up to 310 ps on every crossing from ``clk_reg`` to ``clk_core``,
 because ``clk_reg`` had almost no insertion delay. Its root is now delayed to
 the core's mean arrival.
 
-================================  ===========  ===========
-figure                            func SS      func FF
-================================  ===========  ===========
-worst setup slack                 +16.6 ps     +291.8 ps
-worst hold slack                  +19.4 ps     +8.6 ps
-clk_core mean latency             397 ps       246 ps
-clk_core spread over 13,612 flops 24.6 ps      26.6 ps
-port registers from the mean      9.0 ps       6.4 ps
-================================  ===========  ===========
+==================================  ===========  ===========
+figure                              func SS      func FF
+==================================  ===========  ===========
+worst setup slack                   +16.6 ps     +291.8 ps
+worst hold slack                    +19.4 ps     +8.6 ps
+clk_core mean latency               397 ps       246 ps
+clk_core spread over 13,612 flops   24.6 ps      26.6 ps
+port registers from the mean        9.0 ps       6.4 ps
+==================================  ===========  ===========
 
 Global routing ended without overflow, the router reported no violation, no
 net was left open, and no supply pin was unconnected. About 4,350 hold buffers
