@@ -7,6 +7,7 @@
     "rtl/scd_ram_128x64.sv",
     "rtl/scd_ram_256x32.sv",
     "rtl/scd_ram_64x256.sv",
+    "rtl/scd_branch_clamp.sv",
     "rtl/scd_branch_metric.sv",
     "rtl/scd_forward_recursion.sv",
     "rtl/scd_backward_recursion.sv",

@@ -196,22 +196,28 @@ module scd_engine #(
   end
 
   // Forward branch metric
+  //
+  // The sum is registered before the clamp, so that the paths from the
+  // second a-priori register keep the reserve that the ECO's scaling needs.
+  logic signed [6:0] forward_sum_third;
+  logic        [3:0] forward_limit_third;
   logic signed [4:0] forward_metric;
-  logic signed [4:0] forward_metric_third;
   logic signed [4:0] forward_metric_fourth;
 
-  scd_branch_metric u_forward_branch_metric (
-    .llr       (llr_second),
-    .apri      (apri_node),
-    .use_apri  (1'b1),
-    .limit     (window_hlim),
+  always_ff @(posedge clk) begin
+    forward_sum_third <= 7'(llr_second) + 7'(apri_node);
+    forward_limit_third <= window_hlim;
+  end
+
+  scd_branch_clamp u_forward_branch_metric (
+    .sum       (forward_sum_third),
+    .limit     (forward_limit_third),
     .metric    (forward_metric),
     .saturated ()
   );
 
   always_ff @(posedge clk) begin
-    forward_metric_third <= forward_metric;
-    forward_metric_fourth <= forward_metric_third;
+    forward_metric_fourth <= forward_metric;
   end
 
   // Forward pipeline control
