@@ -7,3 +7,4 @@ include flow/flow.mk
 include tests/bench.mk
 include ci.mk
 -include checks/checks.mk
+include signoff.mk
