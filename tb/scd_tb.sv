@@ -44,6 +44,7 @@ module scd_tb;
   localparam int FAULT_LDPC_START = 9;
   localparam int FAULT_LATE = 10;
   localparam int FAULT_WAIT_IDLE = 11;
+  localparam int FAULT_LONG_LANE = 12;
 
   typedef struct {
     bit context_id;
@@ -592,6 +593,49 @@ module scd_tb;
     model.note_register_reset(reg_fall_core_cycle, cycle + READY_MARGIN);
   endtask
 
+  // Local read with a shortest register reset whose pin falls at the given
+  // falling edge of clk_reg, counted from the one that raises reg_req. The
+  // register driver must be idle while this runs.
+  task automatic reset_around_read(bit [7:0] addr, int offset);
+    bit [31:0] expect_data;
+    bit expect_ack;
+    int first;
+    expect_data = addr == ADDR_ID ? ID_VALUE : model.limits_value();
+    first = (offset < 0 ? offset : 0) - 2;
+    repeat (2) @(negedge clk_reg);
+    for (int index = first; index <= offset + 7; index++) begin
+      @(negedge clk_reg);
+
+      // Compare this cycle
+      expect_ack = offset >= 0 && index == 1;
+      if (reg_ack !== expect_ack || reg_rdata !== (expect_ack ? expect_data : 32'd0))
+        report($sformatf("read of %h with the register reset at offset %0d: cycle %0d gave reg_ack %b reg_rdata %h, expected %b %h",
+                         addr, offset, index, reg_ack, reg_rdata, expect_ack, expect_ack ? expect_data : 32'd0));
+
+      // Drive the reset pin
+      if (index == offset) begin
+        rst_reg_n = 0;
+        reg_in_reset = 1;
+        reg_fall_cycle = reg_cycle;
+        reg_fall_core_cycle = cycle;
+        model.reg_reset(cycle);
+      end
+      if (index == offset + 4) rst_reg_n = 1;
+
+      // Drive the request
+      if (index == 0) begin
+        reg_req = 1;
+        reg_write = 0;
+        reg_addr = addr;
+        reg_wdata = $urandom;
+      end
+      if (index == 1) reg_req = 0;
+    end
+    #0.01;
+    reg_in_reset = 0;
+    model.note_register_reset(reg_fall_core_cycle, cycle + READY_MARGIN);
+  endtask
+
   // Both domains from a random start
   task automatic power_up(int order);
     repeat (8) @(negedge clk_reg);
@@ -917,6 +961,15 @@ module scd_tb;
         extra.det_start = 0;
         slot_pins.push_back(extra);
       end
+      // Lane 4 alone runs long, so the flush carries the tag that engine 4 gave
+      // the error rather than the one from engine 0.
+      FAULT_LONG_LANE: begin
+        lanes_in_t extra;
+        extra = idle_pins();
+        extra.det_valid = 6'h10;
+        extra.det_start = 0;
+        slot_pins.push_back(extra);
+      end
       FAULT_GAPPED: begin
         for (int n = 0; n < 3; n++) slot_pins.insert(50, idle_pins());
       end
@@ -939,7 +992,7 @@ module scd_tb;
     t1 = push_built();
 
     // Later windows arrive while the block halts
-    push_idle(fault == FAULT_SHORT || fault == FAULT_LONG || fault == FAULT_STEP_START ? 48 : 0);
+    push_idle(fault == FAULT_SHORT || fault == FAULT_LONG || fault == FAULT_LONG_LANE || fault == FAULT_STEP_START ? 48 : 0);
     build_uniform_slot(apri, MIXED);
     void'(push_built());
     wait_drained();
@@ -948,6 +1001,7 @@ module scd_tb;
     case (fault)
       FAULT_STEP_START: expect_lanes = 6'b011000;
       FAULT_STEP_MIDDLE: expect_lanes = 6'b110000;
+      FAULT_LONG_LANE: expect_lanes = 6'b110000;
       FAULT_LDPC_VALID: expect_lanes = 6'b000100;
       FAULT_LDPC_START: expect_lanes = 6'b100000;
       FAULT_LATE: expect_lanes = 6'b000000;
@@ -967,7 +1021,7 @@ module scd_tb;
   endtask
 
   task automatic test_framing();
-    int faults[$] = '{FAULT_WAIT_IDLE, FAULT_LATE, FAULT_SHORT, FAULT_LONG, FAULT_GAPPED, FAULT_STEP_START,
+    int faults[$] = '{FAULT_WAIT_IDLE, FAULT_LATE, FAULT_SHORT, FAULT_LONG, FAULT_LONG_LANE, FAULT_GAPPED, FAULT_STEP_START,
                       FAULT_STEP_MIDDLE, FAULT_LOST_START, FAULT_RESTART, FAULT_LDPC_VALID, FAULT_LDPC_START};
     pass_plan_t plan[$];
     power_up(2);
@@ -1032,6 +1086,7 @@ module scd_tb;
   task automatic test_reset_core();
     pass_plan_t plan[$];
     longint t0;
+    longint t1;
     power_up(0);
     set_limits(8, 29);
     arm();
@@ -1084,6 +1139,32 @@ module scd_tb;
     run_plan(plan, 1);
     expect_model("limits after reset", model.core_hlim == 5 && model.core_xlim == 17);
     read_all_counters();
+
+    // Core reset in a window, with the stream cut and a window start soon after
+    push_descriptor(0, 2, 1, 0);
+    sync_core();
+    build_uniform_slot(0, MIXED);
+    t0 = push_built();
+    build_uniform_slot(0, MIXED);
+    void'(push_built());
+    wait_until(t0 + 60);
+    expect_model("reset in a window", model.state == RUN && model.pass_running);
+
+    // Keep the window's bits until the core is in reset, then start a window
+    // six cycles after it leaves reset
+    while (stim_queue.size() > 5) void'(stim_queue.pop_back());
+    push_idle(CORE_RESET_LAST_EDGE + 5);
+    build_uniform_slot(0, MIXED);
+    t1 = push_built();
+    $display("cycle %0d: core reset of four cycles in a window, next window start at cycle %0d", cycle, t1);
+    core_reset_pulse(4);
+    if (t1 != model.core_reset_rise + CORE_RESET_LAST_EDGE + 6)
+      report($sformatf("the window start at cycle %0d is not six cycles after the core reset", t1));
+    wait_ready();
+    wait_cycles(READY_MARGIN);
+    expect_model("start after reset", model.state == HALT);
+    read_all_counters();
+    reg_check(ADDR_SCHED);
   endtask
 
   task automatic test_reset_reg();
@@ -1125,6 +1206,17 @@ module scd_tb;
     wait_drained();
     read_all_counters();
     reg_check(ADDR_SCHED);
+
+    // Register reset falling in each cycle around a local read
+    for (int offset = -4; offset <= 2; offset++) begin
+      $display("cycle %0d: register reset at offset %0d from a local read", cycle, offset);
+      set_limits(offset + 5, offset + 20);
+      reset_around_read(ADDR_LIMITS, offset);
+      reg_check(ADDR_LIMITS);
+      reset_around_read(ADDR_ID, offset);
+      reg_check(ADDR_STATUS);
+    end
+    model.core_config_from_register();
   endtask
 
   task automatic test_reset_both();
