@@ -45,3 +45,27 @@ output_ns = [0.0, 0.333]
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the register map ignores the byte offset and has no field in these write-data bits"
+
+# Register-port handshake between clk_reg and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["port_request", "core_acknowledge", "core_ready"]
+reason = "request, acknowledge and ready levels of the register-port handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["port_kind", "port_payload", "core_response"]
+reason = "command and answer held steady while the synchronized request or acknowledge is high"
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each reset pin enters its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "scan mode holds the asynchronous clears off and shifts the synchronizers through their scan muxes"
