@@ -11,10 +11,13 @@ ci: ci-function ci-flow ci-early
 ci-function:
 	signoff run signoff/scd.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/function
 
-# Flow at full size through detailed routing, and its own checks
+# Flow at full size through detailed routing, its own checks, and the
+# equivalence of the final netlist with the RTL
 ci-flow:
 	$(MAKE) route
 	$(MAKE) check-flow check-flow-fails check-floorplan check-floorplan-fails
+	$(MAKE) final
+	$(MAKE) check-equiv-final
 
 # Constraints and taps on the placed design
 ci-early: place
