@@ -20,6 +20,7 @@ BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 PLAIN_FLOP = re.compile(r"^DFF")
 SCAN_MUX = re.compile(r"^AO22")
+OUTPUT_GATE = re.compile(r"^AND2")
 SEARCH_DEPTH = 16
 
 
@@ -54,6 +55,8 @@ def next_element(netlist, net, chain):
                     following.append((netlist.pins[name].get("Y"), inversions + 1, muxed))
                 elif SCAN_MUX.match(cell) and pin == "B1" and name.endswith("_scan_mux"):
                     following.append((netlist.pins[name].get("Y"), inversions, True))
+                elif OUTPUT_GATE.match(cell) and pin == "A" and name.startswith("scan_out_gate_"):
+                    following.append((netlist.pins[name].get("Y"), inversions, muxed))
         frontier = [item for item in following if item[0]]
         if not frontier:
             break

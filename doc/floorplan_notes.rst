@@ -83,6 +83,13 @@ The 15 detector pins of lane ``e`` (``det_llr``, ``det_ext`` bits
 and the LDPC pins likewise along the south edge. All other pins are on M4 on
 the west edge, with ``clk_core`` at mid height and ``clk_reg`` 8 um below it.
 
+Every port but the two clock pins has a buffer of its own, placed next to its
+pin after the timing-driven placement, so that no port meets logic directly.
+The clock pins drive the first buffer of their trees. ``scan_en``,
+``scan_mode`` and the scan outputs are held by case analysis in ``func``, and
+the placement script buffers them one by one, because the port buffering
+command leaves out ports that it sees as constant.
+
 Power grid
 ----------
 
@@ -115,8 +122,10 @@ latch on the core clock, and ``scan_out[11]`` is timed on ``clk_reg``. The
 first stage of every synchronizer is followed directly by its second stage.
 The four flops with an asynchronous clear in the reset synchronizers have no
 scan twin, so each gets an AO22 in front of its D input that selects the chain
-while ``scan_en`` is high. Their reset is held off by ``scan_mode``. The chain order is written to
-``build/flow/reports/scan_chains.txt``.
+while ``scan_en`` is high. Their reset is held off by ``scan_mode``. The
+last flop of every chain reaches its ``scan_out`` pin through an AND2 with
+``scan_mode``, so the scan outputs are 0 in function mode. The chain order is
+written to ``build/flow/reports/scan_chains.txt``.
 
 Clock tree
 ----------
@@ -127,6 +136,10 @@ it splits into a west and an east branch, each of which feeds the taps of
 three engine slots. Every tap stands in its slot's channel at mid height. The
 west end hangs on the west branch through a repeater. The trunk, branch and
 tap buffers are placed by the flow from the macro columns and are fixed.
+Their output nets are named apart from the buffers (``clk_core_centre_out``
+for ``clk_core_centre``), because a net that shares its name with an
+instance loses its parasitics when the SPEF is read back, which made the
+trunk look about 140 ps shorter to the sign-off timer.
 
 The tree builder then makes the leaf trees. The trees behind the clock gates
 are built first, the SRAM gates included, so that the taps' trees count the
@@ -150,7 +163,11 @@ Routing
 
 Signals and clocks are routed on M2 to M7. After the tree, timing is
 repaired at both corners in both modes, setup first and then hold with a
-margin of 5 ps. Global routing must end without overflow before the detailed
+margin of 5 ps, and 10 ps on the global routes, where only the ends below it
+are padded. Hold repair may use the HB delay cells, which are barred
+elsewhere. Slew and load are repaired after placement and again on the
+global routes with 20% of each slew limit in hand, the ``scan_en`` tree
+included, because its leaves grew past the limit on routed wires. Global routing must end without overflow before the detailed
 route starts. The final stage fills the rows, connects the supplies and
 writes ``build/flow/final/scd.def``, then streams
 ``build/flow/final/scd.gds`` with the platform's layer map, keeping every

@@ -4,6 +4,7 @@ source flow/settings.tcl
 source flow/read_corners.tcl
 read_db $build_dir/3_place.odb
 source flow/read_modes.tcl
+source flow/eco_reserve.tcl
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
@@ -70,11 +71,14 @@ proc clear_of_macros {x y} {
 }
 
 # Place one buffer of the trunk and return the net that it drives
+#
+# The net takes a name of its own. Where a net and an instance share a name,
+# the SPEF read back by the timer leaves the net without parasitics.
 proc clock_buffer {name x y input} {
     global block db clock_trunk_cell clock_buffers
     set x [clear_of_macros $x $y]
     set inst [odb::dbInst_create $block [$db findMaster $clock_trunk_cell] $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output
     $output setSigType CLOCK
@@ -263,6 +267,7 @@ foreach mode {func shift} {
     read_sdc -mode $mode constraints/scd_$mode.sdc
 }
 set_scene func_slow
+source flow/eco_reserve.tcl
 estimate_parasitics -placement
 set reports $build_dir/reports
 file mkdir $reports
@@ -275,8 +280,14 @@ foreach scene {func_slow func_fast shift_slow shift_fast} {
 }
 
 # Repair setup, then hold with a small margin, at both corners and in both modes
+#
+# Hold repair may use the delay cells, which the small-cell pattern bars
+# everywhere else. The input registers need about 50 ps each, and plain
+# buffers took some 3,600 cells for it.
 repair_timing -setup
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -21,10 +21,6 @@ write_def $final_dir/$design_top.def
 write_verilog $final_dir/$design_top.v
 
 # Extract and time every mode at both corners
-#
-# The timer takes the extraction in the session. Read back from the SPEF,
-# clock latency came out about 200 ps lower than extracted, so the SPEF is
-# written at the end for hand-off only.
 extract_parasitics -ext_model_file $rc_rules -for_timing
 file delete $reports/final_timing.txt
 foreach scene {func_slow func_fast shift_slow shift_fast} {

@@ -8,7 +8,7 @@ export FLOW_THREADS
 DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])' 2>/dev/null)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 CONSTRAINTS := constraints/scd_func.sdc constraints/scd_shift.sdc
-FLOW_COMMON := flow/settings.tcl flow/read_design.tcl $(CONSTRAINTS)
+FLOW_COMMON := flow/settings.tcl flow/read_design.tcl flow/eco_reserve.tcl $(CONSTRAINTS)
 
 SYNTH_NETLIST := $(FLOW_DIR)/synth/scd.v
 FLOORPLAN_DEF := $(FLOW_DIR)/1_floorplan.def
@@ -61,7 +61,7 @@ $(KEY_DIR)/cts.key: $(PLACED_DEF) FORCE
 	$(call content_key,$@,$(PLACED_DEF) $(LAYOUT_COMMON) flow/clock_tree.tcl)
 
 $(KEY_DIR)/groute.key: $(CTS_DEF) FORCE
-	$(call content_key,$@,$(CTS_DEF) $(LAYOUT_COMMON) flow/global_route.tcl)
+	$(call content_key,$@,$(CTS_DEF) $(LAYOUT_COMMON) flow/global_route.tcl tools/repair_design.tcl tools/repair_hold.tcl)
 
 $(KEY_DIR)/route.key: $(GROUTE_DEF) FORCE
 	$(call content_key,$@,$(GROUTE_DEF) $(LAYOUT_COMMON) flow/detailed_route.tcl)

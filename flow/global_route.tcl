@@ -5,6 +5,7 @@ source flow/read_corners.tcl
 read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
 source flow/read_modes.tcl
+source flow/eco_reserve.tcl
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
@@ -19,9 +20,13 @@ report_worst_slack -min -digits 1
 
 # Repair on the routes and route the changes again
 global_route -start_incremental
-repair_design
+source tools/repair_design.tcl
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+
+# Repair hold with the delay cells allowed
+unset_dont_use [get_lib_cells $hold_delay_cells]
+source tools/repair_hold.tcl
+set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

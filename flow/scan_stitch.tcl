@@ -218,6 +218,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         lappend order {*}$reg_order
     }
 
+    # Hold the chain's output low in function mode
+    set gate [odb::dbInst_create $block [$db findMaster $scan_gate_cell] scan_out_gate_$chain]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+    lassign [centre [lindex $order end]] x y
+    $gate setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+    $gate setPlacementStatus PLACED
+    set net [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm Y] connect $net
+
     set output [$block findBTerm "scan_out\[$chain\]"]
     set old [$output getNet]
     if {$old ne "NULL"} {

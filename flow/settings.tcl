@@ -87,12 +87,16 @@ set scan_lockup_cell DLLx1_ASAP7_75t_R
 set synchronizer_stages {stage_first stage_second sync_first sync_second}
 set scan_mux_cell AO22x1_ASAP7_75t_R
 set scan_inverter_cell INVx2_ASAP7_75t_R
+set scan_gate_cell AND2x2_ASAP7_75t_R
 
 # Placement
 set place_density 0.62
 set place_seed 1
 set setup_slack_goal -42
 set placed_utilization_limit 68.0
+set port_buffer_cell BUFx4_ASAP7_75t_R
+set repair_slew_margin 20
+set eco_slack_reserve 340
 
 # Clock tree
 #
@@ -108,6 +112,7 @@ set clock_tap_step 16
 set clock_delay_cell HB4xp67_ASAP7_75t_L
 set clock_delay_step 60
 set hold_margin 5
+set hold_delay_cells */HB*xp67_ASAP7_75t_*
 
 # Routing
 set fill_cells [lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]

@@ -175,38 +175,37 @@ verdict layers [expr {[lindex [split $signal_layers -] 1] eq $top_signal_layer &
 # Each chain is traced from its input port, through the SI pin of every
 # flop and the lock-up latch, to its output port.
 #
-# Buffers and inverters that repair put on the chain are passed through.
+# Buffers and inverters that repair put on the chain are passed through, and
+# so are the scan muxes of the reset synchronizers and the gates that hold
+# scan_out low in function mode. A D pin counts only behind a scan mux.
 proc next_element {net} {
-    set nets [list $net]
+    set nets [list [list $net 0]]
     while {[llength $nets]} {
-        set net [lindex $nets 0]
+        lassign [lindex $nets 0] net muxed
         set nets [lrange $nets 1 end]
         foreach pin [$net getITerms] {
             if {![$pin isInputSignal]} {
                 continue
             }
             set name [[$pin getMTerm] getName]
-            set cell [[[$pin getInst] getMaster] getName]
+            set inst [$pin getInst]
+            set cell [[$inst getMaster] getName]
             if {($name eq "SI" && [string match SDFH* $cell]) || ($name eq "D" && [string match DLL* $cell])} {
                 return [list pin $pin]
             }
-
-            # Pass a scan mux into the flop behind it
-            if {$name eq "B1" && [string match AO22* $cell]} {
-                set out [[[$pin getInst] findITerm Y] getNet]
-                if {$out ne "NULL"} {
-                    foreach load [$out getITerms] {
-                        if {[[$load getMTerm] getName] eq "D" && [string match DFFASR* [[[$load getInst] getMaster] getName]]} {
-                            return [list pin $load]
-                        }
-                    }
-                }
+            if {$name eq "D" && $muxed && [string match DFFASR* $cell]} {
+                return [list pin $pin]
+            }
+            set out [$inst findITerm Y]
+            if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+                continue
             }
             if {[regexp {^(BUF|HB|INV|CKINV)} $cell]} {
-                set out [[[$pin getInst] findITerm Y] getNet]
-                if {$out ne "NULL"} {
-                    lappend nets $out
-                }
+                lappend nets [list [$out getNet] $muxed]
+            } elseif {$name eq "B1" && [string match AO22* $cell] && [string match *_scan_mux [$inst getName]]} {
+                lappend nets [list [$out getNet] 1]
+            } elseif {$name eq "A" && [string match AND2* $cell] && [string match scan_out_gate_* [$inst getName]]} {
+                lappend nets [list [$out getNet] $muxed]
             }
         }
         foreach port [$net getBTerms] {
