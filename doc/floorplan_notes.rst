@@ -1,5 +1,5 @@
-Floorplan
-=========
+Sausalito-SCD floorplan
+=======================
 
 The block is a strip of 600.48 by 98.01 um, with the detector on its north
 edge and the LDPC decoder on its south edge. The register port, the reset

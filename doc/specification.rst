@@ -386,6 +386,46 @@ drives both clock pins at 100 MHz. Chains do not mix domains, except one that
 passes from core flops to register-domain flops through a lock-up latch. Clock
 gates are opened by ``scan_en``.
 
+Floorplan and clocking
+----------------------
+
+The block is a strip of 600.48 by 98.01 um (a core of 596.16 by 93.15 um),
+with the detector on its north edge and the LDPC decoder on its south edge.
+The west end, 35.1 um wide, holds the register port, the reset synchronizers,
+the scheduler and the clock entry. The six engines follow in lane order, one
+to a slot of 93.51 um. In each slot the west column (edge store over bank A,
+90 um high) is mirrored so that its pins face east, the east column (bank B
+under the input buffer) faces west, and the output buffer stands in the
+channel between them beside the engine logic. The lane pins of an engine sit
+over its own channel. The grid has M1 and M2 rails and M5, M6 and M7 straps,
+with M5 straps over the macros to their M4 supply pins and the supply pins on
+M7. Signals stay at M7 and below.
+
+``clk_core`` enters at the west edge, runs on a buffered trunk to the middle
+of the engine array, and splits into two branches with a tap per engine slot.
+The leaf trees hang below the taps, and the SRAM clock gates hang on the same
+trees as the registers. The details, the grid and the scan order are given in
+the document *Sausalito-SCD floorplan*.
+
+The outline was fixed at RTL freeze (commit ``d50c5c9``) from the frozen
+netlist:
+
+========================================  ==============
+item                                      area (um2)
+========================================  ==============
+standard cells after synthesis (62,827)   8,971.3
+scan flops (13,689 x 0.0729 um2 more)     997.9
+taps and row-end caps                     222
+42 macros                                 22,217.7
+total                                     32,408.9
+========================================  ==============
+
+The macro columns need a core at least 90 um high, so the core is 345 rows
+(93.15 um). At 58% the core would be 55,877 um2, or 599.8 um wide. The
+outline derived from the first netlist (596.16 um) gives 58.4% at the frozen
+netlist, within half a point of the target, so it is kept. The aspect is 6.1
+to 1 and the die area is 58,853 um2.
+
 Budgets
 -------
 
