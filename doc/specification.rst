@@ -420,7 +420,7 @@ taps and row-end caps                     222
 total                                     32,408.9
 ========================================  ==============
 
-The macro columns need a core at least 90 um high, so the core is 345 rows
+The stacked macro columns need a core at least 91 um high, so the core is 345 rows
 (93.15 um). At 58% the core would be 55,877 um2, or 599.8 um wide. The
 outline derived from the first netlist (596.16 um) gives 58.4% at the frozen
 netlist, within half a point of the target, so it is kept. The aspect is 6.1

@@ -47,4 +47,14 @@ fill and taps, and utilization counts cells, taps and macros over the core.
      - 0
      - 72,268 placed, 10,808 um2, 60%
 
-Records: ``place_01.rst``, ``route_01.rst``.
+   * - ``route_02``
+     - ``d50c5c9``
+     - GDS, sign-off timing and layout
+     - +30.0 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - 0
+     - 59.8%
+
+Records: ``place_01.rst``, ``route_01.rst``, ``route_02.rst``.
