@@ -49,12 +49,12 @@ reason = "the register map ignores the byte offset and has no field in these wri
 # Register-port handshake between clk_reg and clk_core
 [[crossing]]
 scheme = "synchroniser"
-from = ["port_request", "core_acknowledge", "core_ready"]
+from = ["u_regport.request", "u_scheduler.acknowledge", "u_scheduler.ready"]
 reason = "request, acknowledge and ready levels of the register-port handshake"
 
 [[crossing]]
 scheme = "qualified"
-from = ["port_kind", "port_payload", "core_response"]
+from = ["u_regport.request_kind", "u_regport.request_payload", "u_scheduler.response"]
 reason = "command and answer held steady while the synchronized request or acknowledge is high"
 
 # Reset pins
@@ -64,8 +64,15 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "each reset pin enters its own two-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "scan mode holds the asynchronous clears off and shifts the synchronizers through their scan muxes"
+# Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "lock-up latch where scan chain 11 passes from core flops to register-domain flops"
+
+# Synthesis joined registers of engine 0's command delay line that are equal
+# from reset on. The project's equivalence check proves the final netlist
+# equal to the RTL with them.
+[[retimed]]
+registers = ["g_engine[0].u_engine.u_lane_control.*"]
+reason = "synthesis joins delay-line registers that are equal from reset on, which a register-by-register comparison cannot follow"
