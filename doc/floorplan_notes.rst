@@ -72,7 +72,10 @@ In front of the pin edge of every macro, a partial placement blockage of
 input. It starts 1.08 um from the macro, clear of the row-end caps. Taps
 stand every 25 um. Row pieces narrower than 14 um are removed when the taps
 are placed, which closes the 8.9 um gaps behind the input buffers and the
-sliver along the east edge.
+sliver along the east edge. The filler leaves blockages empty, so the final
+stage removes every blockage before it fills the rows. Otherwise the strip
+between an output buffer and its input buffer keeps an empty 4 um at each
+end, and its n-wells reach neither row-end tap.
 
 Pins
 ----
@@ -171,7 +174,10 @@ included, because its leaves grew past the limit on routed wires. Global routing
 route starts. The final stage fills the rows, connects the supplies and
 writes ``build/flow/final/scd.def``, then streams
 ``build/flow/final/scd.gds`` with the platform's layer map, keeping every
-cell as an instance.
+cell as an instance. The SRAMs are streamed as empty cells, because their LEF
+abstracts end each M4 supply bar 24 nm from the signal pin on the same track,
+below the 40 nm end spacing of M4. The design rule check then takes them as
+black boxes drawn from their LEF pins.
 
 Checks
 ------

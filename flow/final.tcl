@@ -11,6 +11,13 @@ set final_dir $build_dir/final
 file mkdir $final_dir
 
 # Fill the rows and connect the supplies of every cell
+#
+# Remove the placement blockages first, because the filler leaves them empty.
+# The empty pin-room strips cut the n-wells between two buffer macros off from
+# their row-end taps.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 filler_placement $fill_cells
 global_connect
 check_placement

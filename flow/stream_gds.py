@@ -34,6 +34,15 @@ cells.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.Ov
 for gds in ("L", "R", "SL"):
     layout.read(os.path.join(platform, f"gds/asap7sc7p5t_28_{gds}_220121a.gds"), cells)
 
+# Empty the SRAMs
+#
+# Their LEF abstracts end each M4 supply bar 24 nm from a signal pin on the
+# same track, which breaks the M4 spacing rules. Empty cells are checked as
+# black boxes from their LEF pins.
+for cell in layout.each_cell():
+    if cell.name in abstracts and cell.name.startswith("fakeram7_"):
+        cell.clear()
+
 # Check that only the SRAMs stay empty
 empty = [cell.name for cell in layout.each_cell()
          if cell.name in abstracts and cell.is_empty() and not cell.name.startswith("fakeram7_")]
