@@ -57,4 +57,15 @@ fill and taps, and utilization counts cells, taps and macros over the core.
      - 0
      - 59.8%
 
-Records: ``place_01.rst``, ``route_01.rst``, ``route_02.rst``.
+   * - ``route_03``
+     - ``d50c5c9``
+     - GDS, whole sign-off
+     - +30.0 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - 0
+     - 59.8%
+
+Records: ``place_01.rst``, ``route_01.rst``, ``route_02.rst``,
+``signoff_route_02.rst``, ``route_03.rst``.
