@@ -68,4 +68,5 @@ fill and taps, and utilization counts cells, taps and macros over the core.
      - 59.8%
 
 Records: ``place_01.rst``, ``route_01.rst``, ``route_02.rst``,
-``signoff_route_02.rst``, ``route_03.rst``.
+``signoff_route_02.rst``, ``route_03.rst``, ``signoff_route_03.rst`` (the whole sign-off
+that passed).

@@ -9,17 +9,18 @@ the SS corner (0.63 V, 100 C).
 
 ![Routed layout](runs/scd_routed.png)
 
-**Status: not signed off.** The design is routed at full size and streamed to
-GDS. The sign-off command's timing and layout groups pass on it. Every item that
-is still open is listed in `signoff/pending` and below.
+**Status: SIGNOFF PASS** on run `route_03` (whole sign-off with `--record`,
+excerpt in `runs/signoff_route_03.rst`), and the project's own checks pass on
+the same layout. The one open item, a four-state bench run, stands in
+`signoff/pending` and below.
 
 RTL freeze: commit `d50c5c9`. From then on an RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
-Figures come from run `route_02` (RTL `d50c5c9`, flow of commit `b715cb5`),
-judged by the sign-off command unless the source says otherwise.
+Figures come from run `route_03` (RTL `d50c5c9`, flow of commit `1817db5`),
+judged by the whole sign-off command unless the source says otherwise.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -29,7 +30,8 @@ judged by the sign-off command unless the source says otherwise.
 | core skew | 60 ps | 28.0 ps (sign-off), 21.2/16.5 ps SS/FF with SRAM pins (own check) | sign-off clocks, `check-clocks` |
 | port registers from the mean | 35 ps | 9.6 ps | sign-off clocks |
 | SLVT share | at most 28% of cells | 7.2% | `check-census-final` |
-| static IR drop | 3% per rail | 0.69% (estimate: typical SRAM views) | sign-off ir |
+| static IR drop | 3% per rail | 0.69% (estimate: typical SRAM views), 149.4 mW | sign-off ir, power |
+| DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean (SRAMs as black boxes) | sign-off drc, lvs |
 | utilization | 58% at the start | 58.4% at the frozen netlist, 59.8% routed | specification, sign-off placement |
 | cells | about 75,000 (ceiling 150,000) | 62,827 synthesized, `ENGINES` = 6 | synthesis |
 | scan | 12 chains within 10% | 12 chains of 1,140 to 1,141 flops | `check-scan-final` |
@@ -45,8 +47,6 @@ no port (see the verification document).
 
 ## Open items
 
-- The whole sign-off run on `route_02` is recorded in `runs/`; its failing
-  checks stand in `signoff/pending` with their figures.
 - The four-state run of `reset_both` fails on RTL assertions that fire before
   the first reset. The two-state runs, which sign-off uses, pass.
 - Hold at FF keeps only 5.2 ps.
