@@ -43,3 +43,10 @@ The whole sign-off command ran on the final layout of ``route_03`` (RTL
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS scd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The project's own checks then passed on the same layout (``make check-flow
+checks-final checks-fails``): the flow check, the floorplan check of the
+routed layout before fill, scan shift through all 12 chains (1,140 to 1,141
+flops), the four-state reset check, skew 21.2 ps at SS and 16.5 ps at FF with
+port registers within 35 ps of the mean in both modes, ECO-point slack of at
+least 300 ps in every engine, equivalence of the final netlist with the RTL,
+and SLVT share 7.2%. Each failed its bad input, as it must.
