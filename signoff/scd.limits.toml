@@ -87,3 +87,8 @@ min = 7.2
 [[goal]]
 figure = "bench_max_turnaround_cycles"
 max = 272
+
+# Outline frozen at RTL freeze: 600.48 x 98.01 um from the 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 58900
