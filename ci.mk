@@ -7,9 +7,11 @@ CI_DIR := build/ci
 ci: ci-function ci-flow ci-early
 	@echo "ci: all steps passed"
 
-# Lock, design description, testbench, coverage and mutants
+# Lock, design description, testbench, coverage and mutants, then the
+# four-state runs and their bad case
 ci-function:
 	signoff run signoff/scd.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/function
+	$(MAKE) bench-four-state bench-four-state-fails
 
 # Flow at full size through detailed routing, its own checks, and the
 # equivalence of the final netlist with the RTL

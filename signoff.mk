@@ -20,4 +20,4 @@ signoff: views
 	  code=$$?; $(MAKE) signoff-own || code=1; exit $$code
 
 signoff-own:
-	$(MAKE) check-flow check-floorplan-final checks-final checks-fails
+	$(MAKE) check-flow check-floorplan-final checks-final checks-fails bench-four-state bench-four-state-fails

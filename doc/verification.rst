@@ -51,10 +51,15 @@ run                what it covers
 
 The workload measures 7.2029 Gb/s and every run measures a turnaround of 266
 cycles. All twelve runs pass in the two-state simulator and in the sign-off
-command's bench check. In the four-state simulator, ``reset_both`` fails:
-it lets the design run before any reset, and the RTL's assertions on
-single-port access and scheduler state fire on the unknown state. This is
-listed as a miss and not hidden.
+command's bench check, and all twelve pass in the four-state simulator
+(``make bench-four-state``). There the design starts from unknown state, and
+``reset_both`` lets it run before any reset. The RTL's own assertions
+therefore arm only once their domain's reset has been asserted, and stay armed
+from then on. The testbench compares every output with the model by exact
+four-state equality from the first reset on, so an unknown valid or data bit
+fails the run. ``make bench-four-state-fails`` shows this on a copy of the RTL
+whose detector-side output valid register has no reset: ``reset_both`` then
+fails on an unknown valid.
 
 Coverage and mutants
 --------------------
@@ -92,6 +97,7 @@ target                          check
 ==============================  =============================================================
 ``check-scan-final``            a pattern shifted through each of the 12 chains
 ``check-reset-final``           four-state simulation: no control output unknown after reset
+``bench-four-state``            every testbench run in the four-state simulator
 ``check-clocks``                skew of ``clk_core`` with the SRAM clock pins, and port
                                 registers within 35 ps of the mean, at each corner and mode
 ``check-eco-slack``             300 ps of setup slack from the a-priori input registers of

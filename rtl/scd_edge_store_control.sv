@@ -173,9 +173,22 @@ module scd_edge_store_control #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset
+  //
+  // Logic that runs from power-up without a reset holds unknown state, so
+  // the checks below start once this domain's reset has been asserted.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check one access per cycle
   always_ff @(posedge clk) begin
-    if (reset === 1'b0) begin
+    if (reset_seen && reset === 1'b0) begin
       assert ($countones({forward_read, backward_read, update_start, write_now}) <= 1)
         else $error("edge store has more than one access in a cycle");
       assert (!(update_deferred && (forward_read || backward_read)))
@@ -184,5 +197,6 @@ module scd_edge_store_control #(
         else $error("seed register loaded twice in a cycle");
     end
   end
+`endif
 
 endmodule

@@ -809,9 +809,22 @@ module scd_engine #(
     .read_data   (edge_store_read_data)
   );
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset
+  //
+  // Logic that runs from power-up without a reset holds unknown state, so
+  // the checks below start once this domain's reset has been asserted.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the forward banks and the backward pipeline
   always_ff @(posedge clk) begin
-    if (reset === 1'b0) begin
+    if (reset_seen && reset === 1'b0) begin
       assert (!(alpha_write && alpha_read && alpha_bank == alpha_read_bank))
         else $error("forward bank read by the backward pass while written");
       assert (!(bit_last && issue_valid && issue_index != 7'd0))
@@ -820,5 +833,6 @@ module scd_engine #(
         else $error("soft-output latency differs from the backward pipeline");
     end
   end
+`endif
 
 endmodule

@@ -150,12 +150,26 @@ module scd_input_buffer_control (
     end
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset
+  //
+  // Logic that runs from power-up without a reset holds unknown state, so
+  // the checks below start once this domain's reset has been asserted.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check one access per cycle
   always_ff @(posedge clk) begin
-    if (reset === 1'b0) begin
+    if (reset_seen && reset === 1'b0) begin
       assert ($countones({write_plain, write_shifted, read_request}) <= 1)
         else $error("input buffer has more than one access in a cycle");
     end
   end
+`endif
 
 endmodule

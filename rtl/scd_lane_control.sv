@@ -416,14 +416,28 @@ module scd_lane_control #(
 
   assign read_out = {read_valid, read_data};
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset
+  //
+  // Logic that runs from power-up without a reset holds unknown state, so
+  // the checks below start once this domain's reset has been asserted.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the window slots
   always_ff @(posedge clk) begin
-    assert (reset !== 1'b0 || !filling_live || in_window)
+    assert (!reset_seen || reset !== 1'b0 || !filling_live || in_window)
       else $error("live window outside the lane framing");
-    assert (reset !== 1'b0 || !(accept && filling_live))
+    assert (!reset_seen || reset !== 1'b0 || !(accept && filling_live))
       else $error("window accepted while another fills");
-    assert (reset !== 1'b0 || !(filling_keep && last_bit && backward_live))
+    assert (!reset_seen || reset !== 1'b0 || !(filling_keep && last_bit && backward_live))
       else $error("backward slot still busy at a window end");
   end
+`endif
 
 endmodule

@@ -267,12 +267,26 @@ module scd_pass_state #(
 
   assign status = {4'd0, config_loaded, pass_running && window_context, next_slot, queue_level, pass_running, state};
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset
+  //
+  // Logic that runs from power-up without a reset holds unknown state, so
+  // the checks below start once this domain's reset has been asserted.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the state encoding
   always_ff @(posedge clk) begin
-    assert (reset !== 1'b0 || (state != 2'd3))
+    assert (!reset_seen || reset !== 1'b0 || (state != 2'd3))
       else $error("scheduler state out of range");
-    assert (reset !== 1'b0 || (queue_level <= 2'd2))
+    assert (!reset_seen || reset !== 1'b0 || (queue_level <= 2'd2))
       else $error("descriptor queue over two entries");
   end
+`endif
 
 endmodule

@@ -172,9 +172,22 @@ module scd_scheduler #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset
+  //
+  // Logic that runs from power-up without a reset holds unknown state, so
+  // the checks below start once this domain's reset has been asserted.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the engine answers
   always_ff @(posedge clk) begin
-    if (reset === 1'b0) begin
+    if (reset_seen && reset === 1'b0) begin
       assert (!push_result[1] || (phase == WAIT && held_kind == KIND_PUSH && wait_count == 4'(ENGINES + 1)))
         else $error("push result outside its cycle");
       assert (!read_answer[16] || (phase == WAIT && held_kind == KIND_READ && wait_count == 4'(ENGINES + 1) + 4'(held_payload[2:0])))
@@ -183,5 +196,6 @@ module scd_scheduler #(
         else $error("read for an engine that does not exist");
     end
   end
+`endif
 
 endmodule

@@ -65,14 +65,28 @@ module scd_seed_receiver (
     end
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset
+  //
+  // Logic that runs from power-up without a reset holds unknown state, so
+  // the checks below start once this domain's reset has been asserted.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the message framing
   always_ff @(posedge clk) begin
-    if (reset === 1'b0) begin
+    if (reset_seen && reset === 1'b0) begin
       assert (beat == 4'd0 || link_valid)
         else $error("seed message shorter than nine beats");
       assert (!(link_valid && beat == 4'd0 && pending && !written))
         else $error("seed message arrived before the previous one was written");
     end
   end
+`endif
 
 endmodule

@@ -48,14 +48,28 @@ module scd_seed_sender (
     end
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset
+  //
+  // Logic that runs from power-up without a reset holds unknown state, so
+  // the checks below start once this domain's reset has been asserted.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that messages do not overlap
   always_ff @(posedge clk) begin
-    if (reset === 1'b0) begin
+    if (reset_seen && reset === 1'b0) begin
       assert (!(start && beat != 4'd0))
         else $error("seed message started while one is being sent");
       assert (!(load && beat != 4'd0))
         else $error("seed metrics loaded while a message is being sent");
     end
   end
+`endif
 
 endmodule

@@ -25,7 +25,7 @@ bench_verdict = last=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^ *$$' $(1) | tail -1
     echo "FAIL  $(2)  see $(1)"; echo $(2) >> $(BENCH_DIR)/failed; \
   fi
 
-.PHONY: bench bench-four-state bench-plusargs
+.PHONY: bench bench-four-state bench-four-state-fails bench-plusargs
 
 bench-plusargs:
 	@$(foreach run,$(BENCH_RUNS),echo '"$(BENCH_ARGS_$(run))"';)
@@ -66,3 +66,26 @@ bench-four-state:
 	  code=$$?; echo "$(run) took $$((($$(date +%s%N) - start) / 1000000)) ms"; \
 	  $(call bench_verdict,$(BENCH_DIR)/four_state/$(run).log,$(run));)
 	@[ ! -f $(BENCH_DIR)/failed ] || { echo "failed: $$(cat $(BENCH_DIR)/failed | tr '\n' ' ')"; exit 1; }
+
+# Show that a four-state run fails on a control flop without reset
+FOUR_STATE_CASE := tests/cases/output_valid_without_reset.sed
+FOUR_STATE_CASE_DIR := $(BENCH_DIR)/four_state_fails
+
+bench-four-state-fails:
+	@[ -n "$(value SIMULATE_FOUR_STATE)" ] || { echo "no four-state simulator is configured"; exit 1; }
+	@rm -rf $(FOUR_STATE_CASE_DIR) && mkdir -p $(FOUR_STATE_CASE_DIR)/rtl
+	@cp $(BENCH_RTL) $(FOUR_STATE_CASE_DIR)/rtl/
+	sed -f $(FOUR_STATE_CASE) rtl/scd_output_reorder.sv > $(FOUR_STATE_CASE_DIR)/rtl/scd_output_reorder.sv
+	@if cmp -s rtl/scd_output_reorder.sv $(FOUR_STATE_CASE_DIR)/rtl/scd_output_reorder.sv; then \
+	    echo "FAIL: $(FOUR_STATE_CASE) changed nothing"; exit 1; fi
+	@printf '%s\n' $(BENCH_MODELS) $(addprefix $(FOUR_STATE_CASE_DIR)/,$(BENCH_RTL)) $(BENCH_FILES) > $(FOUR_STATE_CASE_DIR)/files.f
+	@echo "running reset_both in four states without the output valid reset"
+	@if $(call SIMULATE_FOUR_STATE,$(FOUR_STATE_CASE_DIR)/files.f,$(BENCH_TOP),+test=reset_both +period_ns=$(BENCH_PERIOD)) \
+	    > $(FOUR_STATE_CASE_DIR)/reset_both.log 2>&1 && grep -q '^BENCH PASS' $(FOUR_STATE_CASE_DIR)/reset_both.log; then \
+	    echo "FAIL: the four-state run passed a design with an unknown output valid"; exit 1; \
+	elif grep -q 'got valid [01x]/x' $(FOUR_STATE_CASE_DIR)/reset_both.log; then \
+	    grep -m 3 'got valid [01x]/x' $(FOUR_STATE_CASE_DIR)/reset_both.log; \
+	    echo "PASS: the four-state run failed the bad input as it must"; \
+	else \
+	    tail -5 $(FOUR_STATE_CASE_DIR)/reset_both.log; echo "FAIL: the run failed, but not on an unknown valid"; exit 1; \
+	fi
