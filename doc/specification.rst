@@ -365,6 +365,90 @@ whole configuration again, ahead of any other command, and the core starts no
 pass before that refresh has arrived. A write made during a core reset is
 therefore not lost.
 
+Functional ECO: a-priori scaling
+--------------------------------
+
+The ECO revision ``scd_eco`` scales the LDPC a-priori value by 3/4 behind one
+enable bit, ``CTRL.SCALE``, which is 0 after reset. With the bit at 0 the
+revision behaves exactly as the base revision ``scd``, cycle for cycle at every
+port. Both revisions ship, and firmware tells them apart by the revision field
+of ``ID`` (1 for ``scd``, 2 for ``scd_eco``).
+
+Function
+~~~~~~~~
+
+In a pass that uses a-priori values and has scaling enabled, the a-priori node
+of every engine carries ``a' = 3a / 4``, rounded toward zero, in place of the
+a-priori value ``a``. The rounding is that of a signed integer division, so
+``a'`` has the sign of ``a`` and the magnitude ``floor(3|a| / 4)``:
+
+===========  ======  ======  ======  ======  ======  ======  ======  ======
+``a``        -32     -31     -5      -1      0       1       5       31
+``a'``       -24     -23     -3      0       0       0       3       23
+===========  ======  ======  ======  ======  ======  ======  ======  ======
+
+The scaling sits between the second a-priori register and the a-priori node.
+The node feeds the forward sum register and the input buffer, so the forward
+recursion, the backward recursion and the soft output all see ``a'``. In the
+arithmetic above, ``a`` is then replaced by ``a'`` throughout: the branch metric
+takes ``sum = llr + a'``, and the detector extrinsic is ``E + a'``, clamped to
+``[-XLIM, +XLIM]``. The LDPC extrinsic stays ``E + llr``. In a pass without
+a-priori values the node is 0 whatever the enable. The scaling adds no
+register stage, so the turnaround stays 266 cycles. It uses the setup reserve
+that the budgets keep at the ECO insertion point.
+
+Enable and its timing
+~~~~~~~~~~~~~~~~~~~~~
+
+``CTRL[1]`` (``SCALE``) is a read/write bit of the register port, reset to 0 by
+``rst_reg_n``. Every ``CTRL`` write stores bit 1, and bit 0 re-arms the
+scheduler as in the base revision. A read of ``CTRL`` returns ``SCALE`` in
+bit 1 from the write's ``reg_ack`` on, and 0 in every other bit.
+
+``SCALE`` is part of the configuration that the register port sends to the
+core. It travels in bit 9 of the payload of the configuration command, beside
+``HLIM`` (bits 3 to 0) and ``XLIM`` (bits 8 to 4), so every configuration
+command carries the value of ``SCALE`` in force when it is formed, a ``LIMITS``
+write's included. A ``CTRL`` write that changes ``SCALE`` marks a
+configuration refresh as due. The refresh goes ahead of every later request,
+so the new value has reached every engine before the ``reg_ack`` of the next
+register access of any kind. The bit crosses into ``clk_core`` as held data of
+the existing four-phase handshake, qualified by the synchronized request, and
+needs no synchronizer of its own.
+
+Each engine keeps the last received value as a pending setting and takes it
+at a pass start together with the descriptor, ``HLIM`` and ``XLIM``, into the
+same register that holds the pass's a-priori flag. It therefore applies to
+exactly the windows to which that flag applies, from the first bit of the
+pass's first window to the last bit of its last window. A change made while a
+pass runs reaches only later passes. To switch the scaling between codewords,
+firmware writes ``CTRL``, then queues the first descriptor of the next pass.
+
+Resets
+~~~~~~
+
+================  ===========================================================================
+reset             state of the scaling enable
+================  ===========================================================================
+``rst_reg_n``     ``SCALE`` reads 0. The port sends the reset configuration, with scaling
+                  off, and the core applies it from the next pass start. A running pass keeps
+                  its setting.
+``rst_core_n``    The pending and pass settings of every engine clear to 0 (scaling off).
+                  ``SCALE`` keeps its value, and the refresh that follows the core's ready
+                  sends it again before any pass can start.
+both              Scaling is off everywhere, and ``SCALE`` reads 0.
+================  ===========================================================================
+
+New registers
+~~~~~~~~~~~~~
+
+The ECO adds the ``SCALE`` register in the register port and, in each engine,
+the payload bit in the command delay stages, the pending setting and the pass
+setting. Every new flop is clocked from an existing clock leaf and joins an
+existing scan chain. The change is made on the routed database of ``scd`` with
+the floorplan, pins, macros, clock tree and power grid unchanged, and it adds
+or moves at most 500 cells.
+
 Clocks and resets
 -----------------
 
