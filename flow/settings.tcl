@@ -111,8 +111,16 @@ set clock_max_skew 30
 set clock_tap_step 16
 set clock_delay_cell HB4xp67_ASAP7_75t_L
 set clock_delay_step 60
-set hold_margin 5
 set hold_delay_cells */HB*xp67_ASAP7_75t_*
+
+# Hold repair margins (ps)
+#
+# Sign-off must keep 10 ps of hold at FF, the block's margin for the top
+# level's flat timing. Detailed routing and extraction took up to 7 ps from an
+# end that global routing had left at its margin, so the repair on the global
+# routes pads every end below 18 ps.
+set hold_margin 5
+set hold_margin_route 18
 
 # Routing
 set fill_cells [lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]
