@@ -369,10 +369,9 @@ Functional ECO: a-priori scaling
 --------------------------------
 
 The ECO revision ``scd_eco`` scales the LDPC a-priori value by 3/4 behind one
-enable bit, ``CTRL.SCALE``, which is 0 after reset. With the bit at 0 the
-revision behaves exactly as the base revision ``scd``, cycle for cycle at every
-port. Both revisions ship, and firmware tells them apart by the revision field
-of ``ID`` (1 for ``scd``, 2 for ``scd_eco``).
+enable bit, ``CTRL.SCALE``, which is 0 after reset. Both revisions ship, and
+firmware tells them apart by the revision field of ``ID`` (1 for ``scd``, 2
+for ``scd_eco``).
 
 Function
 ~~~~~~~~
@@ -395,34 +394,54 @@ takes ``sum = llr + a'``, and the detector extrinsic is ``E + a'``, clamped to
 ``[-XLIM, +XLIM]``. The LDPC extrinsic stays ``E + llr``. In a pass without
 a-priori values the node is 0 whatever the enable. The scaling adds no
 register stage, so the turnaround stays 266 cycles. It uses the setup reserve
-that the budgets keep at the ECO insertion point.
+that the budgets keep at the ECO insertion point (300 ps at SS on every path
+from the a-priori input registers).
 
 Enable and its timing
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``CTRL[1]`` (``SCALE``) is a read/write bit of the register port, reset to 0 by
 ``rst_reg_n``. Every ``CTRL`` write stores bit 1, and bit 0 re-arms the
-scheduler as in the base revision. A read of ``CTRL`` returns ``SCALE`` in
-bit 1 from the write's ``reg_ack`` on, and 0 in every other bit.
+scheduler as in the base revision, so firmware that re-arms must write
+``SCALE`` with ``ARM`` (0x3 to re-arm with scaling on). A read of ``CTRL``
+returns ``SCALE`` in bit 1 and 0 in every other bit.
 
 ``SCALE`` is part of the configuration that the register port sends to the
 core. It travels in bit 9 of the payload of the configuration command, beside
 ``HLIM`` (bits 3 to 0) and ``XLIM`` (bits 8 to 4), so every configuration
 command carries the value of ``SCALE`` in force when it is formed, a ``LIMITS``
-write's included. A ``CTRL`` write that changes ``SCALE`` marks a
-configuration refresh as due. The refresh goes ahead of every later request,
-so the new value has reached every engine before the ``reg_ack`` of the next
-register access of any kind. The bit crosses into ``clk_core`` as held data of
-the existing four-phase handshake, qualified by the synchronized request, and
-needs no synchronizer of its own.
+write's and the refresh after the core's ready included. The bit crosses into
+``clk_core`` as held data of the existing four-phase handshake, qualified by
+the synchronized request, and needs no synchronizer of its own.
+
+A ``CTRL`` write that changes ``SCALE`` while the core is ready stores the new
+value and sends the configuration to the core before it is served as usual.
+Its ``reg_ack`` therefore comes only after the new value has reached every
+engine (and, with ``ARM`` set, after the re-arm as well), which takes up to 80
+``clk_reg`` cycles in place of 40. A window whose first bit reaches the pins
+after that ``reg_ack`` sees the new value. While the core is not ready the
+write is served at once, and the refresh that follows the core's ready carries
+the value. A ``CTRL`` write that leaves ``SCALE`` unchanged behaves exactly as
+in the base revision.
 
 Each engine keeps the last received value as a pending setting and takes it
 at a pass start together with the descriptor, ``HLIM`` and ``XLIM``, into the
-same register that holds the pass's a-priori flag. It therefore applies to
-exactly the windows to which that flag applies, from the first bit of the
-pass's first window to the last bit of its last window. A change made while a
-pass runs reaches only later passes. To switch the scaling between codewords,
-firmware writes ``CTRL``, then queues the first descriptor of the next pass.
+same register that holds the pass's a-priori flag. Commands apply in every
+engine in the same cycle, so all lanes of a pass take the same value. It
+applies to exactly the windows to which the a-priori flag applies, from the
+first bit of the pass's first window to the last bit of its last window. A
+pass that starts in the cycle in which a configuration arrives takes the
+previous value. A change made while a pass runs reaches only later passes.
+
+The two codewords run interleaved pass by pass, so a change while the
+scheduler runs reaches the next pass of whichever codeword comes next, and the
+other codeword's passes that are already under way take it from their next
+pass. To change the scaling for whole codewords, change ``SCALE`` while the
+scheduler is in HALT, before the first pass of both contexts.
+
+With ``SCALE`` left at 0 since reset, the ECO revision matches the base
+revision cycle for cycle at every port, except for the revision field of
+``ID``.
 
 Resets
 ~~~~~~
@@ -442,9 +461,12 @@ both              Scaling is off everywhere, and ``SCALE`` reads 0.
 New registers
 ~~~~~~~~~~~~~
 
-The ECO adds the ``SCALE`` register in the register port and, in each engine,
-the payload bit in the command delay stages, the pending setting and the pass
-setting. Every new flop is clocked from an existing clock leaf and joins an
+The ECO adds the ``SCALE`` register in the register port, the payload bit 9
+registers of the command path that synthesis of the base revision removed as
+constant (the held command in the register port and the scheduler, and the
+command chain), and in each engine the payload bit in the command delay
+stages, the pending setting and the pass setting. The refresh flag of the
+register port exists already. Every new flop is clocked from an existing clock leaf and joins an
 existing scan chain. The change is made on the routed database of ``scd`` with
 the floorplan, pins, macros, clock tree and power grid unchanged, and it adds
 or moves at most 500 cells.
