@@ -8,3 +8,4 @@ include tests/bench.mk
 include ci.mk
 -include checks/checks.mk
 include signoff.mk
+include eco/eco.mk
