@@ -78,9 +78,10 @@ def main():
     parser.add_argument("--synthesis", default="build/flow/synth", help="output folder of synthesis, with its stages")
     parser.add_argument("--scan", action="store_true", help="the netlist has stitched scan chains")
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget in seconds")
+    parser.add_argument("--design", default="design.json", help="design description that lists the RTL")
     options = parser.parse_args()
 
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / options.design).read_text())
     top = design["top"]
     netlist = Path(options.netlist)
     stages = Path(options.synthesis) / "stages"
