@@ -7,5 +7,5 @@ include flow/flow.mk
 include tests/bench.mk
 include ci.mk
 -include checks/checks.mk
-include signoff.mk
 include eco/eco.mk
+include signoff.mk

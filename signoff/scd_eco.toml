@@ -20,7 +20,8 @@ reason = "the ECO's new flops, which hang on existing clock leaves of the frozen
 
 # The ECO's own bound: at most 500 cells added or moved
 [[goal]]
-figure = "cells_added + cells_moved"
+figure = "eco_cells_added_or_moved"
+value = "cells_added + cells_moved"
 max = 500
 
 [[mode]]
