@@ -170,3 +170,64 @@ Second review
        and the input buffer, and the 300 ps reserve holds on every path from
        the a-priori input registers.
      - ECO-point slack script, ECO bench run
+
+Review of the functional ECO
+----------------------------
+
+The ECO section of the specification was read against the requirements alone
+before any patch was written. The table keeps what held up. Runs named
+``scale_*`` belong to the patched bench of ``scd_eco``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - E1
+     - A ``CTRL`` write that changed ``SCALE`` was acknowledged before the
+       refresh carried the value to the engines, so a window starting ten
+       cycles after ``reg_ack`` took the old value, against the rule that a
+       window after ``reg_ack`` sees the command.
+     - moderate
+     - Such a write stores the value, sends the configuration first, and is
+       served only then, so its ``reg_ack`` comes after every engine has it
+       (up to 80 ``clk_reg`` cycles).
+     - ``scale_edges`` (each window starts within 2 cycles of the write's
+       ``reg_ack``), ``scale_mid_pass``
+   * - E2
+     - With the core held in reset, a promise that the value reaches the core
+       before the next access could not hold, and a ``STATUS`` read would
+       have waited for the whole reset.
+     - moderate
+     - While the core is not ready the write is served at once, and the
+       refresh after ready carries ``SCALE``.
+     - ``scale_resets`` (``SCALE`` written twice during a long core reset)
+   * - E3
+     - "With the bit at 0 the revision behaves exactly as the base" was false
+       for ``ID`` and for a write that sets and clears ``SCALE``.
+     - minor
+     - The claim is limited to ``SCALE`` left at 0 since reset, apart from the
+       revision field of ``ID``.
+     - cycle-exact trace comparison of every base run but ``registers``
+       (``make eco-bench-compare``)
+   * - E4
+     - Switching the enable while the scheduler runs gives the interleaved
+       codeword that is under way a mix of scaled and unscaled passes.
+     - minor
+     - The specification says so, and tells firmware to change ``SCALE`` in
+       HALT to switch whole codewords.
+     - ``scale_mid_pass`` (expected per-pass settings 0, 1, 0, 1)
+   * - E5
+     - The register map and the requests that meet did not cover the new
+       bit, and re-arming with 0x1 silently turns the scaling off.
+     - minor
+     - The interface description gives ``CTRL`` and ``ID`` for both
+       revisions and adds the cases, the 0x1 re-arm among them.
+     - ``registers``, ``scale_resets``
+
+The review also asked for an estimate of the cells against the 500 that the
+ECO may add or move. The ECO run record gives the count.

@@ -64,7 +64,9 @@ The requester raises ``reg_req`` together with ``reg_write``, ``reg_addr`` and
 ``reg_rdata`` carries the data in that cycle, and it is zero in every other
 cycle. A request that is still present in the cycle after ``reg_ack`` is a new
 request. ``reg_addr[1:0]`` is ignored. Requests are served one at a time, in
-order, and a request that needs the core takes up to 40 ``clk_reg`` cycles.
+order, and a request that needs the core takes up to 40 ``clk_reg`` cycles. In
+``scd_eco`` a ``CTRL`` write that changes ``SCALE`` while the core is ready
+takes up to 80, because the configuration is sent to the core first.
 
 Register map
 ~~~~~~~~~~~~
@@ -80,12 +82,15 @@ Register map
    * - 0x00
      - ``ID``
      - R
-     - ``[31:16]`` 0x5CD0, ``[15:8]`` revision 1, ``[7:0]`` ENGINES
+     - ``[31:16]`` 0x5CD0, ``[15:8]`` revision (1 in ``scd``, 2 in
+       ``scd_eco``), ``[7:0]`` ENGINES
    * - 0x04
      - ``CTRL``
-     - W
-     - ``[0] ARM``: 1 re-arms the scheduler (HALT to WAIT_IDLE). ``[1]`` is
-       reserved for the a-priori scaling enable and reads 0. Reads return 0.
+     - W (``scd``), R/W (``scd_eco``)
+     - ``[0] ARM``: 1 re-arms the scheduler (HALT to WAIT_IDLE) and reads 0.
+       ``[1] SCALE``: in ``scd`` it is ignored and reads 0. In ``scd_eco`` it
+       is the a-priori scaling enable (reset 0), stored by every ``CTRL``
+       write and read back.
    * - 0x08
      - ``LIMITS``
      - R/W
@@ -150,6 +155,14 @@ read of ``SCHED`` or a counter while the core is not       returns 0
 ready
 ``STATUS`` write with 1 in a sticky bit in the cycle it    the bit stays set
 is set again
+``scd_eco``: ``CTRL`` write that changes ``SCALE`` while  applies from the next pass start
+a pass runs
+``scd_eco``: pass that starts between such a write's      takes either value (free)
+``reg_req`` and its ``reg_ack``
+``scd_eco``: ``CTRL`` write while the core is not ready   ``SCALE`` is stored at once, ``ARM`` is
+                                                          ignored, and the refresh after ready
+                                                          carries ``SCALE``
+``scd_eco``: ``CTRL`` write of 0x1 with ``SCALE`` at 1    re-arms and turns the scaling off
 ========================================================  =======================================
 
 A command that needs the core takes effect in every engine before ``reg_ack``
@@ -177,11 +190,11 @@ reset             effect of this reset alone
                   values. A command in flight is abandoned without effect. On the rising edge of
                   ready the register port sends the whole configuration again before any other
                   command, and the core starts no pass before it has arrived.
-``rst_reg_n``     Restores ``LIMITS`` to its reset values and clears the sticky bits. The
-                  handshake to the core returns to idle, and a command in flight may or may not
-                  have taken effect. When the port leaves reset it sends the reset configuration
-                  to the core, which applies it from the next pass start. The core goes on
-                  decoding.
+``rst_reg_n``     Restores ``LIMITS`` (and in ``scd_eco`` ``SCALE``) to its reset values and
+                  clears the sticky bits. The handshake to the core returns to idle, and a
+                  command in flight may or may not have taken effect. When the port leaves
+                  reset it sends the reset configuration to the core, which applies it from
+                  the next pass start. The core goes on decoding.
 ================  ===========================================================================
 
 No port accepts a transfer while the logic behind it is in reset. A register

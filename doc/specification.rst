@@ -11,7 +11,7 @@ one per actuator.
 
 The block is one flat ASAP7 design timed at 1.2 GHz (833 ps) at the SS corner
 (0.63 V, 100 C). It has six engines (the sizing parameter ``ENGINES``, nominal
-6), 42 SRAM macros and about 75,000 standard cells. Each engine owns one lane
+6), 42 SRAM macros and 62,827 standard cells after synthesis. Each engine owns one lane
 and retires one channel bit per cycle, so six engines give 7.2 Gb/s of trellis
 work. That covers a 2.4 Gb/s channel at three global iterations.
 
@@ -548,8 +548,8 @@ ports                             detector in 375 ps and out 333 ps, LDPC 333 ps
                                   registers are clocked within 35 ps of the mean arrival
 ECO insertion point               300 ps of setup slack at SS on the routed database, on every
                                   path from the a-priori input registers
-cells                             about 11,500 per engine and 6,000 shared, 75,000 in all,
-                                  42 macros
+cells                             9,729 to 10,266 per engine and 3,226 shared, 62,827 in all,
+                                  42 macros (synthesis, see below)
 power for IR drop                 0.8 mW per 128x64, 1.5 mW per 64x256, 0.6 mW per 256x32,
                                   3% drop per rail
 threshold voltage                 SLVT at most 28% of cells
@@ -558,6 +558,31 @@ throughput                        six bits per cycle sustained, 7.2 Gb/s at 833 
                                   back-to-back interleaved passes
 turnaround                        266 cycles, at most 272
 ================================  ============================================================
+
+The plan estimated about 11,500 cells an engine and 6,000 shared, 75,000 in
+all. Synthesis of the frozen RTL (run ``route_04``) gives:
+
+==========  =======  =========
+unit        cells    area (um2)
+==========  =======  =========
+engine 0    10,266   1,478.1
+engine 1    9,918    1,444.1
+engine 2    9,889    1,436.0
+engine 3    9,831    1,428.8
+engine 4    9,968    1,434.6
+engine 5    9,729    1,413.0
+shared      3,226    336.6
+total       62,827   8,971.3
+==========  =======  =========
+
+Every unit of the plan is present, and ``ENGINES`` is at its maximum of 6. The
+difference lies in the estimate. Synthesis maps each add-compare-select cell
+and the soft-output sums onto full adders and complex AND-OR cells, so an
+engine takes about 14% fewer cells than the per-gate estimate. The shared
+part is half the estimate because the scheduler state is kept in every engine
+(and counted there), so the west end holds only the register port, the
+scheduler's command and answer path and the reset synchronizers. The design
+was neither padded nor cut to meet the estimate.
 
 The throughput figure leaves 0.04% of margin (7.2029 Gb/s at 833 ps), so it is
 measured over the steady state of the workload only.
