@@ -24,7 +24,7 @@ FINAL_DEF := $(FLOW_DIR)/final/scd.def
 FINAL_GDS := $(FLOW_DIR)/final/scd.gds
 LAYOUT_COMMON := $(FLOW_COMMON) flow/read_corners.tcl flow/read_modes.tcl flow/clock_report.tcl
 
-.PHONY: synth floorplan grid place cts groute route final eco check-flow check-flow-fails route-picture check-floorplan check-floorplan-fails flow-picture flow-early flow-clean FORCE
+.PHONY: synth floorplan grid place cts groute route final eco pictures check-flow check-flow-fails route-picture check-floorplan check-floorplan-fails flow-picture flow-early flow-clean FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DEF)
@@ -142,3 +142,19 @@ check-floorplan-fails: $(PLACED_DEF)
 	    openroad -exit -no_init scripts/check_floorplan.tcl; then \
 	    echo "check_floorplan passed wrong targets"; exit 1; \
 	else echo "check_floorplan failed wrong targets as it must"; fi
+
+# Pictures of the routed layout for runs/: the whole block, engine slot 2,
+# and the congestion of the global route, in 64 colours to keep them small.
+# Slot 2 starts after the core
+# margin, the 35.1 um west end and two slots of 93.51 um.
+PICTURE_DIR := $(FLOW_DIR)/pictures
+pictures: $(FINAL_DEF)
+	@mkdir -p $(PICTURE_DIR)
+	QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(PICTURE_DIR) PICTURE_ROUTED_DEF=$(FLOW_DIR)/5_2_route.def \
+	  PICTURE_SLOT_LEFT=224.28 PICTURE_SLOT_RIGHT=317.79 \
+	  openroad -exit -no_init flow/pictures.tcl > $(PICTURE_DIR)/pictures.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(PICTURE_DIR) PICTURE_DEF=$(GROUTE_DEF) \
+	  openroad -exit -no_init -threads 4 flow/congestion_picture.tcl > $(PICTURE_DIR)/congestion.log 2>&1
+	@for picture in scd_routed_full scd_slot_2 scd_congestion; do \
+	  convert $(PICTURE_DIR)/$$picture.png -colors 64 PNG8:runs/$$picture.png; done
+	@ls -l runs/*.png
