@@ -1,23 +1,43 @@
 # Hand-off views and the whole sign-off
 
-VIEW_DIR := $(FLOW_DIR)/views
-SIGNOFF_DIR := build/signoff/scd
+SIGNOFF_DIR := build/signoff
 
-.PHONY: views signoff signoff-own
+.PHONY: views signoff signoff-own release
 
 # Timing views a corner a session, then the abstract and the constraints
-views: $(FINAL_GDS)
-	@mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=slow $(PLACE_AND_ROUTE) flow/write_views.tcl > $(VIEW_DIR)/slow.log 2>&1 || { tail -20 $(VIEW_DIR)/slow.log; exit 1; }
-	VIEW_CORNER=fast $(PLACE_AND_ROUTE) flow/write_views.tcl > $(VIEW_DIR)/fast.log 2>&1 || { tail -20 $(VIEW_DIR)/fast.log; exit 1; }
-	cp constraints/scd_func.sdc constraints/scd_shift.sdc $(VIEW_DIR)/
-	cp $(FLOW_DIR)/final/scd.gds $(FLOW_DIR)/final/scd.v $(FLOW_DIR)/final/scd.spef $(VIEW_DIR)/
-	@ls -l $(VIEW_DIR)
+# $(1) flow folder of the revision
+define write_views
+	@mkdir -p $(1)/views
+	@for corner in slow typical fast; do \
+	  echo "views of $(1) at the $$corner corner"; \
+	  FLOW_BUILD=$(1) VIEW_CORNER=$$corner $(PLACE_AND_ROUTE) flow/write_views.tcl > $(1)/views/$$corner.log 2>&1 \
+	    || { tail -20 $(1)/views/$$corner.log; exit 1; }; \
+	done
+	cp constraints/scd_func.sdc constraints/scd_shift.sdc $(1)/views/
+	cp $(1)/final/scd.gds $(1)/final/scd.v $(1)/views/
+	@ls -l $(1)/views
+endef
 
-# Rebuild everything, run the sign-off command and the project's own checks
+views: $(FINAL_GDS) $(ECO_FINAL_GDS)
+	$(call write_views,$(FLOW_DIR))
+	$(call write_views,$(ECO_FLOW))
+
+# Rebuild both revisions, run the sign-off command on each and the project's
+# own checks on both layouts
 signoff: views
-	signoff run signoff/scd.toml -j 4 --out $(SIGNOFF_DIR); \
-	  code=$$?; $(MAKE) signoff-own || code=1; exit $$code
+	code=0; \
+	signoff run signoff/scd.toml -j 4 --out $(SIGNOFF_DIR)/scd || code=1; \
+	signoff run signoff/scd_eco.toml -j 4 --out $(SIGNOFF_DIR)/scd_eco || code=1; \
+	$(MAKE) signoff-own || code=1; \
+	exit $$code
 
 signoff-own:
-	$(MAKE) check-flow check-floorplan-final checks-final checks-fails bench-four-state bench-four-state-fails
+	code=0; \
+	$(MAKE) check-flow check-floorplan-final checks-final checks-fails bench-four-state bench-four-state-fails || code=1; \
+	$(MAKE) checks-eco || code=1; \
+	exit $$code
+
+# The release bars on both revisions, after make signoff
+release:
+	signoff run signoff/scd.toml --release -j 4 --out $(SIGNOFF_DIR)/scd_release
+	signoff run signoff/scd_eco.toml --release -j 4 --out $(SIGNOFF_DIR)/scd_eco_release

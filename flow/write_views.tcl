@@ -13,7 +13,8 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-set corner_libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
+set corner_libs [dict get [dict create slow $slow_libs typical [lmap lib $slow_libs { string map {_SS_ _TT_} $lib }] \
+    fast $fast_libs] $corner]
 foreach lib $corner_libs {
     read_liberty $lib
 }
@@ -38,8 +39,12 @@ set ::clock_tree_built 1
 read_sdc $sdc_copy
 read_spef $build_dir/final/$design_top.spef
 
-# Write the timing model and, once, the abstract
+# Write the timing model, the parasitics and, once, the abstract
+#
+# The kit has one set of extraction rules, so the three corners' parasitics
+# are the same extraction.
 write_timing_model -library_name ${design_top}_$corner $view_dir/${design_top}_$corner.lib
+write_spef $view_dir/${design_top}_$corner.spef
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$design_top.lef
 }
