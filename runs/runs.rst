@@ -67,6 +67,16 @@ fill and taps, and utilization counts cells, taps and macros over the core.
      - 0
      - 59.8%
 
+   * - ``route_04``
+     - ``a047c60``
+     - GDS, sign-off timing
+     - +30.0 (sign-off)
+     - 0
+     - +11.2 (sign-off)
+     - 0
+     - 0
+     - 60%
+
 Records: ``place_01.rst``, ``route_01.rst``, ``route_02.rst``,
 ``signoff_route_02.rst``, ``route_03.rst``, ``signoff_route_03.rst`` (the whole sign-off
-that passed).
+that passed), ``route_04.rst`` (hold margin at FF).
