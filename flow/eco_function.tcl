@@ -220,21 +220,25 @@ detailed_placement
 check_placement
 lock_base PLACED
 
-# Drop the wires of every net whose pins changed, and route them again
-set pins_after [net_pins]
-set touched 0
-dict for {name pins} $pins_after {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+# Drop the wires of every net whose pins changed since a note, and route them again
+proc route_changes {pins_before drc_report} {
+    set block [ord::get_db_block]
+    set touched 0
+    dict for {name pins} [net_pins] {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr touched
         }
-        incr touched
     }
+    puts "eco: $touched nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -verbose 1
+    return $touched
 }
-puts "eco: $touched nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+set touched [route_changes $pins_before $reports/eco_route_drc.rpt]
 
 # Repair setup on extracted wires, and route each round again
 #
@@ -245,6 +249,23 @@ lock_base LOCKED
 repair_routed_timing -skip_hold -setup_margin 5 -extract_args [list -exact -ext_model_file $rc_rules] \
     -route_args [list -output_drc $reports/eco_drc.rpt -verbose 1]
 lock_base PLACED
+
+# Pad the ends that routing and the setup repair left under the hold margin
+#
+# Only ends that miss the margin on the extracted wires are padded, which in
+# the base is one scan input.
+extract_parasitics -ext_model_file $rc_rules -for_timing
+report_worst_slack -min -digits 1
+set pins_before_hold [net_pins]
+global_route -start_incremental
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+set_dont_use [get_lib_cells $hold_delay_cells]
+lock_base LOCKED
+detailed_placement
+check_placement
+lock_base PLACED
+incr touched [route_changes $pins_before_hold $reports/eco_hold_drc.rpt]
 
 # Count what changed against the base
 set added 0
@@ -265,11 +286,7 @@ puts $summary "cells_added $added"
 puts $summary "cells_moved $moved"
 puts $summary "cells_removed [llength $removed]"
 puts $summary "nets_routed_again $touched"
-set drc_report $reports/eco_route_drc.rpt
-if {[file exists $reports/eco_drc.rpt] && [file mtime $reports/eco_drc.rpt] >= [file mtime $drc_report]} {
-    set drc_report $reports/eco_drc.rpt
-}
-set report [open $drc_report]
+set report [open $reports/eco_hold_drc.rpt]
 puts $summary "router_violations [regexp -all -line {^violation type} [read $report]]"
 close $report
 puts $summary "wiring_faults [check_wiring]"

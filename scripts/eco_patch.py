@@ -278,6 +278,8 @@ class Patch:
         for net in sorted(self.base_sig.value):
             if net in CONSTANTS:
                 continue
+            if net in self.base.inputs:
+                continue
             value = self.base_sig.value[net]
             driver = self.base.driver.get(net)
             rank = 0 if driver and self.base.kind(driver[0]) == "register" else 1
@@ -395,10 +397,16 @@ class Patch:
         return moves
 
     def base_port_net(self, port):
-        loads = self.base.loads.get(port)
-        if port in self.base.inputs and (loads or port in self.base.driver):
+        """The net behind an input port's buffer, so that no new logic loads the port."""
+        loads = self.base.loads.get(port, [])
+        if port not in self.base.inputs or not loads:
+            fail(f"base netlist has no net for input port {port}")
+        buffers = [name for name, pin in loads if self.base.cells[name].startswith(("BUF", "HB"))]
+        if not buffers:
             return port
-        fail(f"base netlist has no net for input port {port}")
+        cell = self.base.cells[buffers[0]]
+        outputs = [net for pin, net in self.base.pins[buffers[0]].items() if self.base.is_output(cell, pin)]
+        return outputs[0]
 
 
 def marked_nets(netlist, sources, cuts):
