@@ -5,27 +5,53 @@ Sausalito-SCD is delivered as a hard block for the read-channel SoC, which
 places two copies, one per actuator. This note tells you what the top level
 has to provide and what you get with the block.
 
+Revisions
+---------
+
+Two revisions of the block ship, with the same outline, pins, macros, clock
+tree and power grid:
+
+=============  ==============================================================
+revision       function
+=============  ==============================================================
+``scd``        the base decoder; ``ID`` reads revision 1, ``CTRL[1]`` is
+               ignored and reads 0
+``scd_eco``    the base decoder with the a-priori value scaled by 3/4 in every
+               engine while ``CTRL.SCALE`` is 1; ``ID`` reads revision 2
+=============  ==============================================================
+
+``CTRL.SCALE`` is 0 after a register reset, and with it left at 0 ``scd_eco``
+behaves exactly as ``scd`` at every port and in every cycle. Firmware reads
+``ID`` to learn the revision, and turns the scaling on by writing ``CTRL`` with
+bit 1 set. Every ``CTRL`` write stores bit 1, so a re-arm must write 0x3 to
+keep the scaling on. A change reaches the passes that start after its
+``reg_ack``; to switch whole codewords, change it while the scheduler is in
+HALT. The specification's section *Functional ECO: a-priori scaling* gives
+the details.
+
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/flow/views``:
+``make views`` writes the hand-off views of ``scd`` into
+``build/flow/views`` and those of ``scd_eco`` into ``build/eco/flow/views``:
 
-==============================  =================================================
-file                            contents
-==============================  =================================================
-``scd.gds``                     merged layout, standard cells as instances
-``scd.lef``                     abstract, pins on M4 (west) and M5 (north, south)
-``scd_slow.lib``                timing model at SS (0.63 V, 100 C)
-``scd_fast.lib``                timing model at FF
-``scd.v``                       final netlist, scan chains included
-``scd.spef``                    extracted parasitics
-``scd_func.sdc``                constraints of mode ``func``
-``scd_shift.sdc``               constraints of mode ``shift``
-==============================  =================================================
+===================================  ===========================================
+file                                 contents
+===================================  ===========================================
+``scd.gds``                          merged layout, standard cells as instances
+``scd.lef``                          abstract, pins on M4 (west) and M5 (north,
+                                     south)
+``scd_slow.lib``, ``scd_typical.lib``  timing models at SS (0.63 V, 100 C), TT and
+``scd_fast.lib``                     FF
+``scd.v``                            final netlist, scan chains included
+``scd_slow.spef`` and the others     extracted parasitics for each corner
+``scd_func.sdc``, ``scd_shift.sdc``  constraints of modes ``func`` and ``shift``
+===================================  ===========================================
 
 Each timing model is written in a session that has only its own corner
 loaded, from the function constraints without the port driving cells, so the
-clock port's driver is not counted into every arc.
+clock port's driver is not counted into every arc. The kit has one set of
+extraction rules, so the three SPEF files hold the same extraction.
 
 Placement at the top level
 --------------------------
@@ -54,7 +80,26 @@ Clocks and resets
 other and both enter at the west edge. They are driven by the top level's
 clock buffers (BUFx8). The port budgets count from the block's mean clock
 arrival, which the timing models carry as clock-tree delay, so balance the
-top level's tree to the block's clock pins with the models' latency.
+top level's tree to the block's clock pins with the models' latency. The
+whole sign-off of run ``route_04`` (``make signoff`` at commit ``e323dee``)
+gives:
+
+=====================================  ==========  ==========
+figure                                 SS          FF
+=====================================  ==========  ==========
+``clk_core`` mean insertion delay      402 ps      253 ps
+``clk_reg`` mean insertion delay       400 ps      219 ps
+=====================================  ==========  ==========
+
+The port registers of both clocks are clocked at most 8.9 ps from their
+clock's mean arrival, at the worst corner.
+
+The block keeps 10 ps of hold at FF at its boundary and inside, for the few ps
+that flat timing at the top level reads worse than the block alone. In
+``route_04`` the worst hold at FF is 11.2 ps inside the block, 18.8 ps from a
+register-port input, 22.8 ps from a detector input, 26.8 ps from an LDPC
+input and 60.2 ps to an output, with the input delays at 0 ps. The scan inputs
+keep 11.3 ps.
 
 Both resets are asynchronous and active low, and each needs at least four
 cycles of its own clock. The reset sequence and what each reset does alone
