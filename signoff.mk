@@ -23,11 +23,12 @@ views: $(FINAL_GDS) $(ECO_FINAL_GDS)
 	$(call write_views,$(ECO_FLOW))
 
 # Rebuild both revisions, run the sign-off command on each and the project's
-# own checks on both layouts
+# own checks on both layouts. The figures go to runs/signoff.csv.
+SIGNOFF_FLAGS ?= --record
 signoff: views
 	code=0; \
-	signoff run signoff/scd.toml -j 4 --out $(SIGNOFF_DIR)/scd || code=1; \
-	signoff run signoff/scd_eco.toml -j 4 --out $(SIGNOFF_DIR)/scd_eco || code=1; \
+	signoff run signoff/scd.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/scd || code=1; \
+	signoff run signoff/scd_eco.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/scd_eco || code=1; \
 	$(MAKE) signoff-own || code=1; \
 	exit $$code
 
@@ -37,7 +38,7 @@ signoff-own:
 	$(MAKE) checks-eco || code=1; \
 	exit $$code
 
-# The release bars on both revisions, after make signoff
+# The whole of make signoff with the command's release bars, under which an
+# open item fails
 release:
-	signoff run signoff/scd.toml --release -j 4 --out $(SIGNOFF_DIR)/scd_release
-	signoff run signoff/scd_eco.toml --release -j 4 --out $(SIGNOFF_DIR)/scd_eco_release
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
