@@ -69,7 +69,7 @@ fill and taps, and utilization counts cells, taps and macros over the core.
 
    * - ``route_04``
      - ``a047c60``
-     - GDS, sign-off timing
+     - GDS, whole sign-off from a clean checkout
      - +30.0 (sign-off)
      - 0
      - +11.2 (sign-off)
@@ -79,4 +79,5 @@ fill and taps, and utilization counts cells, taps and macros over the core.
 
 Records: ``place_01.rst``, ``route_01.rst``, ``route_02.rst``,
 ``signoff_route_02.rst``, ``route_03.rst``, ``signoff_route_03.rst`` (the whole sign-off
-that passed), ``route_04.rst`` (hold margin at FF).
+that passed), ``route_04.rst`` (hold margin at FF), ``signoff_route_04.rst``
+(``make signoff`` from a clean checkout).
