@@ -27,8 +27,8 @@ views: $(FINAL_GDS) $(ECO_FINAL_GDS)
 SIGNOFF_FLAGS ?= --record
 signoff: views
 	code=0; \
-	signoff run signoff/scd.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/scd || code=1; \
-	signoff run signoff/scd_eco.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/scd_eco || code=1; \
+	signoff run signoff/scd.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/scd || code=1; \
+	signoff run signoff/scd_eco.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/scd_eco || code=1; \
 	$(MAKE) signoff-own || code=1; \
 	exit $$code
 

@@ -69,13 +69,16 @@ foreach item $eco_connections {
 }
 
 # Make the new flops, each on its peer's clock leaf and ahead of it in its scan chain
+#
+# Their names keep the brackets escaped, as synthesis wrote the base's flops,
+# so that the layout's DEF, netlist and parasitics name them alike.
 foreach item $eco_flops {
     lassign $item name cell out_pin out_net data_net peer_name
     set peer [$block findInst $peer_name]
     if {$peer eq "NULL" || ![string match SDFH* [[$peer getMaster] getName]] || $out_pin ne "QN"} {
         error "eco: flop $name has no scan flop as peer ($peer_name)"
     }
-    set flop [odb::dbInst_create $block [$peer getMaster] $name]
+    set flop [odb::dbInst_create $block [$peer getMaster] [string map {[ \\[ ] \\]} $name]]
     [$flop findITerm QN] connect [find_net $out_net]
     [$flop findITerm D] connect [find_net $data_net]
     [$flop findITerm CLK] connect [[$peer findITerm CLK] getNet]
