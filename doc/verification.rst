@@ -108,3 +108,52 @@ target                          check
 ``check-flow``                  unconstrained endpoints, unmatched constraints, placement,
                                 supplies, routing, router DRC and slack of the routed design
 ==============================  =============================================================
+
+ECO revision
+------------
+
+The patch ``eco/bench.patch`` adds the scaling, ``CTRL.SCALE`` and the revision
+field to the model, and these runs to the bench. The patched bench runs every
+base run as well, with the enable at its reset value.
+
+=====================  ===========================================================================
+run                    what it checks
+=====================  ===========================================================================
+``scale_workload``     the workload with the enable on: 7.2029 Gb/s and 266 cycles of turnaround
+``scale_arithmetic``   the arithmetic run with the enable on, the limit-edge passes with a-priori
+                       values
+``scale_edges``        all 64 a-priori values, among them -32, -31, -5, -1, 0, 1, 5 and 31, at
+                       both extrinsics, with the enable on and off and in a pass without
+                       a-priori values; each window starts within 2 cycles of the write's
+                       ``reg_ack``
+``scale_mid_pass``     the enable written in the last slot of a pass, in the first slot and in
+                       the middle; the running pass keeps its setting and the next takes the new
+                       one
+``scale_resets``       the register reset, the core reset and both in scaled traffic, each with an
+                       access in the first cycle after it, ``SCALE`` written during a long core
+                       reset, and ``CTRL`` read back after each step
+=====================  ===========================================================================
+
+All 17 runs pass on the patched RTL in the two-state and the four-state
+simulator (``make eco-bench``, ``make eco-bench-four-state``). With the model
+rounding toward minus infinity instead, every scale run fails (``scale_edges``
+expected -24 for -32 and got -23). The sign-off command's bench for
+``scd_eco`` holds 12 runs, its limit: the five scale runs and seven base runs
+(``reset_reg`` and the two ``mixed`` seeds run only in the make targets).
+
+``make eco-bench-compare`` runs 11 base runs on the base RTL (with the
+patched bench, under ``+revision=1``) and on the patched RTL with the enable
+off, and compares every port in every cycle. All 11 are identical, apart from
+the revision byte of ``ID`` reads, which is masked. ``registers`` is left out
+because it writes ``CTRL`` with bit 1 set, which the base ignores and the ECO
+revision takes as the enable.
+
+The whole sign-off of ``scd_eco`` measured 99.8% of lines and 99.5% of
+branches of the patched RTL covered, and caught 93.3% of the drawn mutants
+(90% of those in control logic).
+
+The ECO layout has its own checks, run by ``make checks-eco``:
+``check-scan-eco``, ``check-reset-eco``, ``check-clocks-eco``,
+``check-equiv-eco`` (the ECO netlist proved equal to the patched RTL),
+``check-census-eco`` and ``check-power-grid-eco`` (the grid equal to the
+base's, with ``check-power-grid-eco-fails`` on a copy that lacks one strap).
