@@ -448,7 +448,7 @@ diff -ruN a/tb/scd_tb.sv b/tb/scd_tb.sv
    endtask
  
    // One framing fault after a re-arm
-@@ -1513,6 +1583,279 @@
+@@ -1513,6 +1583,289 @@
      end
    endtask
  
@@ -723,12 +723,22 @@ diff -ruN a/tb/scd_tb.sv b/tb/scd_tb.sv
 +    wait_drained();
 +    expect_pass_scales("both resets", first_pass, '{1, 1, 0, 0, 1});
 +    read_all_counters();
++
++    // Register reset falling in each cycle around a local read, with scaling on
++    for (int offset = -4; offset <= 2; offset++) begin
++      $display("cycle %0d: register reset at offset %0d from a local read", cycle, offset);
++      set_scale(1);
++      reset_around_read(ADDR_LIMITS, offset);
++      reg_check(ADDR_CTRL);
++      reset_around_read(ADDR_ID, offset);
++    end
++    model.core_config_from_register();
 +  endtask
 +
    // Run control
  
    initial begin : watchdog
-@@ -1524,6 +1867,9 @@
+@@ -1524,6 +1877,9 @@
  
    initial begin : main
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -738,7 +748,7 @@ diff -ruN a/tb/scd_tb.sv b/tb/scd_tb.sv
  
      // Power up with both resets asserted, except in reset_both, which first
      // lets the design run from its start state
-@@ -1533,10 +1879,11 @@
+@@ -1533,10 +1889,11 @@
      end
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      void'($urandom(seed));
@@ -753,7 +763,7 @@ diff -ruN a/tb/scd_tb.sv b/tb/scd_tb.sv
        "framing": test_framing();
        "seeds": test_seeds();
        "reset_core": test_reset_core();
-@@ -1546,6 +1893,11 @@
+@@ -1546,6 +1903,11 @@
        "registers": test_registers();
        "mixed": test_mixed();
        "counters": test_counters();
@@ -765,7 +775,7 @@ diff -ruN a/tb/scd_tb.sv b/tb/scd_tb.sv
        default: report($sformatf("unknown test %s", test_name));
      endcase
      wait_drained();
-@@ -1556,6 +1908,7 @@
+@@ -1556,6 +1918,7 @@
               cycle, model.committed_windows, model.discarded_windows, register_accesses, mismatch_cycles);
      $display("%0d branch-metric and %0d extrinsic saturations, largest spread %0d",
               model.bm_saturations, model.ext_saturations, model.max_spread);
