@@ -179,6 +179,19 @@ abstracts end each M4 supply bar 24 nm from the signal pin on the same track,
 below the 40 nm end spacing of M4. The design rule check then takes them as
 black boxes drawn from their LEF pins.
 
+The functional ECO
+------------------
+
+``scd_eco`` keeps this floorplan, the pins, the macros, the clock tree and the
+grid. Its new cells are placed on the final base layout, each at the middle of
+the cells that it connects to, then legalized with every base cell locked,
+so no base cell moves. Each new flop hangs on the clock leaf of a register of
+its own module and enters that register's scan chain just ahead of it, which
+lengthens the chains by at most a few flops (the chains stay within 10%).
+The fill is taken out before the change and laid again after it. ``make
+check-power-grid-eco`` compares the grid of the ECO layout with the base's,
+shape for shape.
+
 Checks
 ------
 

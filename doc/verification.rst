@@ -148,9 +148,14 @@ the revision byte of ``ID`` reads, which is masked. ``registers`` is left out
 because it writes ``CTRL`` with bit 1 set, which the base ignores and the ECO
 revision takes as the enable.
 
-The whole sign-off of ``scd_eco`` measured 99.8% of lines and 99.5% of
-branches of the patched RTL covered, and caught 93.3% of the drawn mutants
-(90% of those in control logic).
+A whole sign-off of ``scd_eco`` before the release measured 99.8% of lines
+and 99.5% of branches of the patched RTL covered, and caught 28 of 30 drawn
+mutants. Three survivors were the three of the base, shown equivalent above.
+The fourth dropped the reset mask of ``reg_rdata``. The base's ``reset_reg``
+catches it, but that run is not among the 12 of the command's bench for
+``scd_eco``, so ``scale_resets`` now also lets the register reset fall in each
+cycle around a read of ``LIMITS`` and of ``ID``, and fails on that mutant
+(``read of 08 with the register reset at offset -1``).
 
 The ECO layout has its own checks, run by ``make checks-eco``:
 ``check-scan-eco``, ``check-reset-eco``, ``check-clocks-eco``,
