@@ -372,7 +372,7 @@ class Patch:
         if pin == "SI":
             return True
         cell = self.base.cells[inst]
-        if depth > 8 or self.base.kind(inst) != "logic" or not cell.startswith(("BUF", "HB")):
+        if depth > 8 or self.base.kind(inst) != "logic" or not cell.startswith(("BUF", "HB", "INV")):
             return False
         outputs = [net for p, net in self.base.pins[inst].items() if self.base.is_output(cell, p)]
         loads = [load for net in outputs for load in self.base.loads.get(net, [])]
@@ -390,9 +390,26 @@ class Patch:
             target = self.new_net(net)
             self.connections.append((inverter, "A", real))
             self.connections.append((inverter, "Y", target))
+        return self.functional_moves(base_net, target)
+
+    def functional_moves(self, net, target, depth=0):
+        """Moves of the functional loads of a net onto the target, scan paths kept.
+
+        A buffer that drives both the scan chain and logic stays on the scan
+        path, and its functional loads move instead."""
         moves = []
-        for inst, pin in self.base.loads.get(base_net, []):
-            if not self.scan_only(inst, pin):
+        for inst, pin in self.base.loads.get(net, []):
+            if self.scan_only(inst, pin):
+                continue
+            cell = self.base.cells[inst]
+            outputs = [n for p, n in self.base.pins[inst].items() if self.base.is_output(cell, p)]
+            feeds_scan = cell.startswith(("BUF", "HB")) and any(
+                self.scan_only(i, p) for n in outputs for i, p in self.base.loads.get(n, []))
+            if feeds_scan and depth < 8:
+                moves += self.functional_moves(outputs[0], target, depth + 1)
+            elif any(self.scan_only(i, p) for n in outputs for i, p in self.base.loads.get(n, [])):
+                fail(f"{inst} ({cell}) drives the scan chain and logic, and cannot be split")
+            else:
                 moves.append((inst, pin, target))
         return moves
 
