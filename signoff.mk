@@ -15,6 +15,9 @@ define write_views
 	done
 	cp constraints/scd_func.sdc constraints/scd_shift.sdc $(1)/views/
 	cp $(1)/final/scd.gds $(1)/final/scd.v $(1)/views/
+	@# One set of extraction rules serves every corner, so each corner's SPEF
+	@# is the final extraction.
+	for corner in slow typical fast; do cp $(1)/final/scd.spef $(1)/views/scd_$$corner.spef; done
 	@ls -l $(1)/views
 endef
 

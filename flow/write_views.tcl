@@ -39,12 +39,8 @@ set ::clock_tree_built 1
 read_sdc $sdc_copy
 read_spef $build_dir/final/$design_top.spef
 
-# Write the timing model, the parasitics and, once, the abstract
-#
-# The kit has one set of extraction rules, so the three corners' parasitics
-# are the same extraction.
+# Write the timing model and, once, the abstract
 write_timing_model -library_name ${design_top}_$corner $view_dir/${design_top}_$corner.lib
-write_spef $view_dir/${design_top}_$corner.spef
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$design_top.lef
 }
