@@ -2,7 +2,7 @@ Functional ECO on route_04
 ==========================
 
 Run ``eco_01`` builds ``scd_eco`` on the final database of ``route_04`` with
-``make eco-layout`` (commit ``516498e``): the patched RTL is synthesized with
+``make eco-layout`` (commit ``ea22163``, eight threads, as in the release run): the patched RTL is synthesized with
 the base's settings, ``scripts/eco_patch.py`` finds the changed logic, and
 ``flow/eco_function.tcl`` carries it into the routed database, routes it
 incrementally and fills. The floorplan, pins, macros, clock tree and grid are
@@ -27,7 +27,7 @@ a-priori bits fed from the scaler        36
 logic cells copied from the patched      363
 netlist (scaler, enable path, register
 port)
-base pins moved onto new nets            59
+base pins moved onto new nets            58
 =======================================  ======
 
 The 37 new flops are ``u_regport.scale``, the bit-9 payload registers that the
@@ -47,7 +47,7 @@ figure                             route_04    eco_01
 cells added                        .           435
 cells moved                        .           0
 base cells removed (dead logic)    .           44
-nets routed again                  .           695
+nets routed again                  .           696
 router DRC                         0           0
 setup, worst (layout tool, ps)     +25.3       +25.3
 hold, worst (layout tool, ps)      +8.8        +12.3
@@ -76,7 +76,13 @@ Four trials on an early draft of the RTL patch set the method:
 * Re-centering the new cells on their neighbours four times took the worst
   new path from -8.1 ps to the base's +25.3 ps.
 
-Two findings of the sign-off command led to fixes before this run: four
-register-port inputs met new logic without their input buffer (electrical
-check), and the new flops' names carried plain brackets in the DEF, so 146
-nets had no parasitics (parasitics check).
+Findings on earlier ECO layouts led to fixes before this run. The sign-off
+command found four register-port inputs that met new logic without their
+input buffer (electrical check), and 146 nets without parasitics because the
+new flops' names carried plain brackets in the DEF (parasitics check). Its
+``rtl`` comparison could not pair the engines' command delay lines register
+by register, which ``signoff/scd_eco.toml`` now lists as retimed, with the
+equivalence proofs standing in. The own scan check found two chains broken
+at second a-priori registers whose output buffer fed both the chain and
+logic; the scan path now stays and only the functional loads move. The final
+chains hold 1,141 to 1,166 flops (spread 2.2%).

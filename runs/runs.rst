@@ -77,7 +77,17 @@ fill and taps, and utilization counts cells, taps and macros over the core.
      - 0
      - 60%
 
+   * - ``eco_01``
+     - ``d50c5c9`` + ECO patch
+     - ECO on ``route_04``, GDS
+     - +25.3 (layout tool)
+     - 0
+     - +12.3 (layout tool)
+     - 0
+     - 0
+     - 435 added, 0 moved, 60%
+
 Records: ``place_01.rst``, ``route_01.rst``, ``route_02.rst``,
 ``signoff_route_02.rst``, ``route_03.rst``, ``signoff_route_03.rst`` (the whole sign-off
 that passed), ``route_04.rst`` (hold margin at FF), ``signoff_route_04.rst``
-(``make signoff`` from a clean checkout).
+(``make signoff`` from a clean checkout), ``eco_01.rst`` (the functional ECO).
