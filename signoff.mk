@@ -42,6 +42,7 @@ signoff-own:
 	exit $$code
 
 # The whole of make signoff with the command's release bars, under which an
-# open item fails
+# open item fails. A release compares its figures with runs/signoff.csv, which
+# make signoff writes, so it does not record them itself.
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
