@@ -14,3 +14,19 @@ scd,setup_slack_ns,0.030007
 scd,synth_cells,62827
 scd,timed_endpoints,62480
 scd,wire_length_um,635933
+scd_eco,bench_trellis_gbps,7.2029
+scd_eco,bench_turnaround_cycles,266
+scd_eco,cell_area_um2,10830
+scd_eco,core_area_um2,55532.3
+scd_eco,die_area_um2,58853
+scd_eco,eco_cells_added_or_moved,435
+scd_eco,excepted_endpoints,76
+scd_eco,exceptions,12
+scd_eco,hold_slack_ns,0.011189
+scd_eco,max_delays_ns,7.499
+scd_eco,period_ns,0.833
+scd_eco,power_mw,148.161
+scd_eco,setup_slack_ns,0.029998
+scd_eco,synth_cells,62406
+scd_eco,timed_endpoints,62628
+scd_eco,wire_length_um,648013
