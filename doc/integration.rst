@@ -35,18 +35,19 @@ Views
 ``make views`` writes the hand-off views of ``scd`` into
 ``build/flow/views`` and those of ``scd_eco`` into ``build/eco/flow/views``:
 
-===================================  ===========================================
-file                                 contents
-===================================  ===========================================
-``scd.gds``                          merged layout, standard cells as instances
-``scd.lef``                          abstract, pins on M4 (west) and M5 (north,
-                                     south)
-``scd_slow.lib``, ``scd_typical.lib``  timing models at SS (0.63 V, 100 C), TT and
-``scd_fast.lib``                     FF
-``scd.v``                            final netlist, scan chains included
-``scd_slow.spef`` and the others     extracted parasitics for each corner
-``scd_func.sdc``, ``scd_shift.sdc``  constraints of modes ``func`` and ``shift``
-===================================  ===========================================
+====================================  ====================================================
+file                                  contents
+====================================  ====================================================
+``scd.gds``                           merged layout, standard cells as instances
+``scd.lef``                           abstract, pins on M4 (west) and M5 (north, south)
+``scd_slow.lib``                      timing model at SS (0.63 V, 100 C)
+``scd_typical.lib``                   timing model at TT
+``scd_fast.lib``                      timing model at FF
+``scd.v``                             final netlist, scan chains included
+``scd_slow.spef`` and the others      extracted parasitics for each corner
+``scd_func.sdc``                      constraints of mode ``func``
+``scd_shift.sdc``                     constraints of mode ``shift``
+====================================  ====================================================
 
 Each timing model is written in a session that has only its own corner
 loaded, from the function constraints without the port driving cells, so the

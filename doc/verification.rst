@@ -155,7 +155,9 @@ The fourth dropped the reset mask of ``reg_rdata``. The base's ``reset_reg``
 catches it, but that run is not among the 12 of the command's bench for
 ``scd_eco``, so ``scale_resets`` now also lets the register reset fall in each
 cycle around a read of ``LIMITS`` and of ``ID``, and fails on that mutant
-(``read of 08 with the register reset at offset -1``).
+(``read of 08 with the register reset at offset -1``). In the release run
+``release_01`` the command caught 96.7% of the mutants of ``scd_eco`` (90% of
+those in control logic), and only the three equivalent survivors remain.
 
 The ECO layout has its own checks, run by ``make checks-eco``:
 ``check-scan-eco``, ``check-reset-eco``, ``check-clocks-eco``,

@@ -87,7 +87,18 @@ fill and taps, and utilization counts cells, taps and macros over the core.
      - 0
      - 435 added, 0 moved, 60%
 
+   * - ``release_01``
+     - ``d50c5c9``, and the ECO patch
+     - ``make release`` on both revisions
+     - +30.0 / +30.0 (sign-off)
+     - 0
+     - +11.2 / +11.2 (sign-off)
+     - 0
+     - 0
+     - 59.9% / 60.0%
+
 Records: ``place_01.rst``, ``route_01.rst``, ``route_02.rst``,
 ``signoff_route_02.rst``, ``route_03.rst``, ``signoff_route_03.rst`` (the whole sign-off
 that passed), ``route_04.rst`` (hold margin at FF), ``signoff_route_04.rst``
-(``make signoff`` from a clean checkout), ``eco_01.rst`` (the functional ECO).
+(``make signoff`` from a clean checkout), ``eco_01.rst`` (the functional ECO), ``signoff_release_01.rst`` (release 1.0,
+both revisions; ``scd`` / ``scd_eco`` in its row).

@@ -1,0 +1,107 @@
+Sausalito-SCD closure record
+============================
+
+This record gives the final figures of both revisions as the release run
+``release_01`` (``make release`` in a clean clone, at commit ``c10ef6b``)
+measured them, with the sign-off command's extraction, 5% OCV and the
+specification's uncertainties. ``scd`` is the layout of ``route_04``, and
+``scd_eco`` the functional ECO ``eco_01`` on it.
+
+Timing by mode and corner
+-------------------------
+
+Worst slack in ps. The shift mode runs both clocks at 100 MHz.
+
+============  ======  ==============  ==============  ==============  ==============
+mode          corner  ``scd`` setup   ``scd`` hold    ECO setup       ECO hold
+============  ======  ==============  ==============  ==============  ==============
+func          SS      +30.0           +38.8           +30.0           +38.7
+func          TT      +179.7          +26.2           +180.0          +24.1
+func          FF      +217.7          +11.2           +218.0          +11.2
+shift         SS      +4693.5         +19.8           +4693.9         +38.7
+shift         TT      +4763.2         +26.2           +4763.5         +24.1
+shift         FF      +4801.2         +11.2           +4801.5         +11.2
+============  ======  ==============  ==============  ==============  ==============
+
+Other figures
+-------------
+
+=======================================  ==============  ==============
+figure                                   ``scd``         ``scd_eco``
+=======================================  ==============  ==============
+``clk_core`` insertion, SS / FF (ps)     402 / 253       402 / 254
+``clk_reg`` insertion, SS / FF (ps)      400 / 219       401 / 219
+core skew (ps)                           28.7            29.3
+port registers from the mean (ps)        8.9             8.8
+clock slew (ps)                          24.5            25.0
+power, workload at TT (mW)               149.4           148.2
+static IR drop                           0.69%           0.69%
+utilization, routed                      59.9%           60.0%
+placed cells                             72,380          72,771
+router DRC, DRC deck, LVS                0, 0, clean     0, 0, clean
+=======================================  ==============  ==============
+
+Timing exceptions
+-----------------
+
+Both revisions use the same constraints. The sign-off command counts 12
+exceptions on 74 endpoints (``scd``) and 76              (``scd_eco``),
+each with its reason in the SDC. None touches the recursions.
+
+=========================================  =================================================
+exception                                  reason
+=========================================  =================================================
+``set_max_delay 833`` and                  ``rst_core_n`` enters a two-flop synchronizer with
+``set_false_path -hold`` from              an asynchronous clear, which retimes the release;
+``rst_core_n``                             hold has no meaning for an asynchronous input
+``set_max_delay 6666`` and                 the same for ``rst_reg_n`` and its synchronizer
+``set_false_path -hold`` from
+``rst_reg_n``
+``set_max_delay 833`` and                  every crossing is held data behind a two-flop
+``set_false_path -hold``, ``clk_reg`` to   synchronizer (request), so the path is bounded to
+``clk_core``                               one core period and has no hold check
+``set_max_delay 833`` and                  the same for the acknowledge, ready and answer
+``set_false_path -hold``, ``clk_core`` to  path back to the register port
+``clk_reg``
+=========================================  =================================================
+
+The flow also tightens the paths from the a-priori input registers of the
+base by a ``set_max_delay`` (``flow/eco_reserve.tcl``) through placement and
+global routing, to keep the ECO's setup reserve. Sign-off never reads it.
+Case analysis holds ``scan_mode`` and ``scan_en`` at 0 in ``func`` and at 1 in
+``shift``.
+
+The ECO
+-------
+
+=====================================  ======
+figure                                 count
+=====================================  ======
+cells added                            435
+cells moved                            0
+cells resized                          0
+base cells removed (dead logic)        44
+nets routed again                      788
+=====================================  ======
+
+The added cells are the copied logic of the scaler, the enable path and the
+register port, 37 new flops, buffers for slew and hold pads (run record
+``eco_01``). The frozen check keeps ports, pins, pin order, outline and the
+clock tree; its only exceptions are the 37 new flops, which are new sinks on
+existing clock leaves. The power grid equals the base's shape for shape.
+
+What sign-off did not check
+---------------------------
+
+- DRC ran on 122 of the 610 windows of 10 um, a fifth of the die, as the
+  sign-off command samples a die of this size.
+- The SRAMs are black boxes in the GDS (the kit ships no layout for them), and
+  DRC and LVS take them by their LEF pins. LVS traces metal and vias to the
+  cells' pins, since the kit has no LVS deck.
+- Power, IR drop and timing through the SRAMs rest on typical-only views, so
+  they are estimates; timing derates the SRAMs by 10%.
+- The kit has no antenna rules, and one set of RC rules serves every corner.
+- The ``rtl`` comparison of ``scd_eco`` rests on random runs for the engines'
+  command delay lines; eqcheck and the command's ``equiv`` prove them.
+- The crossings check does not judge pulse width, data stability or reset
+  domains; the testbench covers the handshakes and resets.

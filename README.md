@@ -9,47 +9,73 @@ the SS corner (0.63 V, 100 C).
 
 ![Routed layout](runs/scd_routed.png)
 
-**Status: SIGNOFF PASS** on run `route_03` (whole sign-off with `--record`,
-excerpt in `runs/signoff_route_03.rst`), and the project's own checks pass on
-the same layout. The one open item, a four-state bench run, stands in
-`signoff/pending` and below.
+Two revisions ship. `scd` is the base decoder. `scd_eco` adds, by a functional
+ECO on the routed base, the scaling of the LDPC a-priori value by 3/4 behind
+the enable `CTRL.SCALE`, which is off after reset.
 
-RTL freeze: commit `d50c5c9`. From then on an RTL change needs a reason from a
-report, a review or a failing test, named in its commit.
+**Status: release 1.0, signed off.** `make release` in a clean clone (built at commit `e96084c`, at `c10ef6b` when it ran, with no flow input changed; run `release_01`, 56 minutes) gave SIGNOFF PASS under the release bars on both `scd` and `scd_eco`, and every own script passed on both layouts. Excerpts are in `runs/signoff_release_01.rst`, and the figures in `runs/signoff.csv`.
+
+RTL freeze: commit `d50c5c9`. The one RTL change since then is outside
+synthesis (the assertions' arming, commit `a047c60`). The ECO's RTL change is
+the patch `eco/rtl.patch`.
 
 ## Targets and results
 
-Figures come from run `route_03` (RTL `d50c5c9`, flow of commit `1817db5`),
-judged by the whole sign-off command unless the source says otherwise.
+Figures come from the release run `release_01` (`make release` in a clean
+clone, at commit `c10ef6b`), judged by the sign-off command unless the
+source says otherwise. The base layout is that of `route_04` and the ECO
+layout that of `eco_01`.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| core clock, setup | 833 ps at SS, 25 ps uncertainty, 5% OCV | +30.0 ps worst slack (func SS) | sign-off timing |
-| hold | 8 ps uncertainty, also at FF | +5.2 ps worst slack (func FF), +5.2 ps (shift FF) | sign-off timing |
-| port budgets | det 375/333 ps, LDPC 333 ps, register port 3.3 ns | met, from the mean arrival | sign-off timing |
-| core skew | 60 ps | 28.0 ps (sign-off), 21.2/16.5 ps SS/FF with SRAM pins (own check) | sign-off clocks, `check-clocks` |
-| port registers from the mean | 35 ps | 9.6 ps | sign-off clocks |
-| SLVT share | at most 28% of cells | 7.2% | `check-census-final` |
-| static IR drop | 3% per rail | 0.69% (estimate: typical SRAM views), 149.4 mW | sign-off ir, power |
-| DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean (SRAMs as black boxes) | sign-off drc, lvs |
-| utilization | 58% at the start | 58.4% at the frozen netlist, 59.8% routed | specification, sign-off placement |
-| cells | about 75,000 (ceiling 150,000) | 62,827 synthesized, `ENGINES` = 6 | synthesis |
-| scan | 12 chains within 10% | 12 chains of 1,140 to 1,141 flops | `check-scan-final` |
-| ECO reserve | 300 ps at the a-priori inputs | 383 to 430 ps | `check-eco-slack` |
-| turnaround | at most 272 cycles | 266 | bench |
-| throughput | at least 7.2 Gb/s | 7.2029 Gb/s | bench `workload` |
-| router DRC | none | 0 | sign-off routing |
+| target | limit | `scd` | `scd_eco` | source |
+|---|---|---|---|---|
+| core clock, setup | 833 ps at SS, 25 ps uncertainty, 5% OCV | +30.0 ps | +30.0 ps | sign-off timing, worst slack func SS |
+| hold | 8 ps uncertainty, also at FF | +11.2 ps (func FF), +11.2 ps (shift FF) | +11.2 ps (func FF), +11.2 ps (shift FF) | sign-off timing |
+| hold margin kept for the top level | 10 ps at FF | met | met | sign-off timing |
+| port budgets | det 375/333 ps, LDPC 333 ps, register port 3.3 ns | met | met | sign-off timing |
+| core skew | 60 ps | 28.7 ps | 29.3 ps | sign-off clocks |
+| port registers from the mean | 35 ps | 8.9 ps | 8.8 ps | sign-off clocks |
+| SLVT share | at most 28% of cells | 7.0% | 7.2% | `check-census-final`, `check-census-eco` |
+| static IR drop | 3% per rail | 0.69% at 149.4 mW | 0.69% at 148.2 mW | sign-off ir, power (estimate: typical SRAM views) |
+| DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean | 0 violations, LVS clean | sign-off drc, lvs (see below) |
+| die area | at most 58,900 um2 (outline frozen) | 58,853 um2 | 58,853 um2 | sign-off layout |
+| utilization | 58% at the start | 59.9% routed | 60.0% routed | sign-off placement |
+| cells | planned at about 75,000, ceiling 150,000 | 62,827 synthesized | 62,406 synthesized (patched RTL) | synthesis |
+| scan | 12 chains within 10% | 12 chains of 1,140 to 1,141 flops | 12 chains of 1,141 to 1,166 flops (spread 2.2%) | `check-scan-final`, `check-scan-eco` |
+| ECO reserve | 300 ps at the a-priori inputs | 384 to 427 ps | used by the scaler | `check-eco-slack` |
+| ECO size | at most 500 cells added or moved | | 435 added, 0 moved | sign-off frozen and goals |
+| turnaround | at most 272 cycles | 266 | 266 | bench |
+| throughput | at least 7.2 Gb/s | 7.2029 Gb/s | 7.2029 Gb/s (enable on) | bench `workload`, `scale_workload` |
+| router DRC | none | 0 | 0 | sign-off routing |
+| bench, coverage | every run passes | 12 of 12, 99.8% lines, 99.5% branches | 12 of 12, 99.8% lines, 99.5% branches | sign-off bench, coverage |
+| mutants | caught or shown equivalent | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | sign-off mutants |
 
-Bench, coverage and mutants: all twelve runs pass, and they cover 99.8% of lines
-and 99.5% of branches. Of the drawn mutants 47 are caught and 2 were proved
-equivalent by the command. Three survive, and each was shown by hand to change
-no port (see the verification document).
+Every own script passed on both layouts in the same run: the flow and
+floorplan checks, scan shift through every chain, the four-state reset check,
+clock skew and port registers at SS and FF, the ECO-point slack, the
+equivalence proofs of both final netlists, the SLVT census, the ECO's power
+grid against the base's, all 12 base runs and the 17 runs of the patched bench
+in both simulators, and the cycle-exact comparison of 11 base runs with the
+ECO revision's enable off. Each check was also seen to fail on a bad input
+kept in `tests/cases`.
+
+## What sign-off does not check
+
+- The DRC deck ran on 122 of the die's 610 windows of 10 um, a fifth of the
+  die, as the sign-off command samples a die of this size. The other windows
+  were not checked for DRC.
+- The kit ships no layout for the SRAMs. They are black boxes in the GDS, and
+  DRC and LVS take them by their LEF pins.
+- Power and IR drop rest on the SRAMs' typical-only views, so those figures are
+  estimates. Timing through the SRAMs uses the same views, with a 10% derate.
+- The `rtl` comparison of `scd_eco` pairs the command delay lines of the
+  engines by random runs, not register by register (see `signoff/scd_eco.toml`);
+  the equivalence proofs cover them.
+- Flat timing with the SoC was not run; the block keeps 10 ps of hold at FF for
+  it.
 
 ## Open items
 
-- The four-state run of `reset_both` fails on RTL assertions that fire before
-  the first reset. The two-state runs, which sign-off uses, pass.
-- Hold at FF keeps only 5.2 ps.
+None: `signoff/pending` lists nothing.
 
 ## Use
 
@@ -58,32 +84,40 @@ The test command is
     make ci
 
 It runs the sign-off command's lock, design, testbench, coverage and mutant
-groups, the flow at full size through detailed routing with the flow and
-floorplan checks, the final stage with the equivalence proof of the final
-netlist, and the early sign-off of the placed design. It takes about 20 minutes
-on this machine. Other targets:
+groups and the four-state runs, the flow at full size through detailed routing
+with the flow and floorplan checks, the final stage with the equivalence proof
+of the final netlist, the ECO stage on the layout just routed with the
+equivalence proof of its netlist against the patched RTL, its grid check, the
+command's lock, design and bench groups for `scd_eco` and the cycle-exact
+comparison, and the early sign-off of the placed design. It took 25
+minutes in a fresh clone on this machine. Other targets:
 
 | target | what it does |
 |---|---|
-| `make bench` | every testbench run in the two-state simulator |
+| `make bench`, `make bench-four-state` | every testbench run in the two-state or the four-state simulator |
 | `make synth`, `floorplan`, `grid`, `place`, `cts`, `groute`, `route`, `final` | flow stages, each redone only when the content of its inputs changes |
-| `make views` | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
-| `make signoff` | rebuild to GDS, write the views, run the whole sign-off command and the project's own checks |
-| `make checks-final` | the project's own checks on the final layout |
+| `make eco-synth`, `eco-patch`, `eco-layout` | the ECO: synthesis of the patched RTL, the patch of the final base database, and its layout to GDS |
+| `make eco-bench`, `eco-bench-four-state`, `eco-bench-compare` | the patched bench, in both simulators, and the comparison with the base |
+| `make views` | hand-off views of both revisions: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode |
+| `make signoff` | rebuild both revisions to GDS, write the views, run the whole sign-off command on both and every own check on both layouts |
+| `make release` | `make signoff` with the command's release bars |
+| `make pictures` | the pictures in `runs/` |
 
 The flow writes into `build/`, which should be a link to a folder outside the
 checkout. The tools that each step uses, and their versions, are listed in
 `tools/README.rst`. The sign-off command `signoff` is installed on the machine
-and configured in `signoff/scd.toml`.
+and configured in `signoff/scd.toml` and `signoff/scd_eco.toml`.
 
 ## Documents
 
 | document | contents |
 |---|---|
-| `doc/specification.rst` | function, structure, floorplan and budgets |
-| `doc/interface.rst` | ports, registers and resets |
+| `doc/specification.rst` | function, structure, floorplan, budgets and the ECO |
+| `doc/interface.rst` | ports, registers of both revisions and resets |
 | `doc/floorplan_notes.rst` | outline, slots, grid, scan, clock tree and routing |
 | `doc/verification.rst` | testbench runs, coverage, mutants and own checks |
 | `doc/design_review.rst` | review findings and the tests that cover them |
-| `doc/integration.rst` | what the top level provides and gets |
-| `runs/` | run table and run records |
+| `doc/integration.rst` | what the top level provides and gets, and the revisions |
+| `doc/closure.rst` | final figures of both revisions, exceptions, ECO counts |
+| `doc/release_notes.rst` | release 1.0 |
+| `runs/` | run table, run records and pictures |
