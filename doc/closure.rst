@@ -102,6 +102,7 @@ What sign-off did not check
   they are estimates; timing derates the SRAMs by 10%.
 - The kit has no antenna rules, and one set of RC rules serves every corner.
 - The ``rtl`` comparison of ``scd_eco`` rests on random runs for the engines'
-  command delay lines; eqcheck and the command's ``equiv`` prove them.
+  command delay lines; the equivalence check and the command's ``equiv`` prove
+  them.
 - The crossings check does not judge pulse width, data stability or reset
   domains; the testbench covers the handshakes and resets.

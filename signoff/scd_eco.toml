@@ -93,4 +93,4 @@ reason = "lock-up latch where scan chain 11 passes from core flops to register-d
 # equal to the patched RTL with them.
 [[retimed]]
 registers = ["g_engine[*].u_engine.u_lane_control.*"]
-reason = "synthesis joins delay-line registers that are equal from reset on, and the patched command delay line, which carries the new bit 9 through every engine, cannot be paired register by register; eqcheck and equiv prove the layout equal to the patched RTL and its netlist"
+reason = "synthesis joins delay-line registers that are equal from reset on, and the patched command delay line, which carries the new bit 9 through every engine, cannot be paired register by register; the equivalence check and equiv prove the layout equal to the patched RTL and its netlist"
