@@ -7,13 +7,15 @@ would: synthesis, every flow stage to GDS, the hand-off views, the whole
 sign-off command and every own script. The make command exited 0 after
 2,960 s (49 minutes) on this machine. The layout is that of ``route_04``.
 
-The sign-off command's check lines, as printed:
+The sign-off command's check lines, as printed, but for the lock check's
+line. The clean clone had no locked copy beside it, so the lock check had
+nothing to compare there and stood as not applicable. The release run
+``release_01`` had the locked copy beside it, and its lock check passed.
 
 ::
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  size         2 of 2 items passed, 38 s
    PASS  structure    7 of 7 items passed, 44 s
    N/A   antenna      the kit has no antenna rules
