@@ -101,8 +101,16 @@ What sign-off did not check
 - Power, IR drop and timing through the SRAMs rest on typical-only views, so
   they are estimates; timing derates the SRAMs by 10%.
 - The kit has no antenna rules, and one set of RC rules serves every corner.
-- The ``rtl`` comparison of ``scd_eco`` rests on random runs for the engines'
-  command delay lines; the equivalence check and the command's ``equiv`` prove
-  them.
+- The ``rtl`` comparison lists engine 0's command delay line as retimed in
+  both revisions, and in ``scd_eco`` the bit-9 stages of every engine's line
+  too. Run with engine 0's line alone, the ``scd_eco`` comparison failed at
+  engine 1's ``stage_scale[4]``, which it could pair with no register of the
+  layout, and at 293 registers and 8 edge-store inputs behind it. The
+  equivalence check and the command's ``equiv`` prove those registers.
+- The ``rtl`` comparison is no full proof in either revision. In the base,
+  303 of its 44,349 compare points rest on random cycles, and 233 points
+  behind the retimed registers, engine 0's edge-store address pins among
+  them, never changed in those cycles. ``scd_eco`` with the narrowed list
+  rests 304 of 44,499 points on random cycles, with the same 233 unchanged.
 - The crossings check does not judge pulse width, data stability or reset
   domains; the testbench covers the handshakes and resets.

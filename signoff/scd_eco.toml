@@ -86,11 +86,15 @@ what = "latch"
 names = ["scan_lockup_latch"]
 reason = "lock-up latch where scan chain 11 passes from core flops to register-domain flops"
 
-# The command delay lines of every engine. Synthesis joined registers of engine
-# 0's line that are equal from reset on, and in the patched layout the rtl
-# comparison fails from engine 0's line onward, one engine further for each
-# engine listed. The project's equivalence check and equiv prove the layout
-# equal to the patched RTL with them.
+# Engine 0's command delay line, and the bit-9 stages of every engine's line
+#
+# Synthesis joins registers of engine 0's line that are equal from reset on,
+# as in the base revision. The ECO's bit-9 stages need listing too. With
+# engine 0's line alone, the rtl comparison pairs engine 1's stage_scale[4]
+# with no register of the layout and fails from there (294 registers, 8 inputs
+# of engine 0's edge store). With these stages added it passes. The
+# equivalence check and equiv prove the layout equal to the patched RTL and
+# its netlist with them.
 [[retimed]]
-registers = ["g_engine[*].u_engine.u_lane_control.*"]
-reason = "synthesis joins delay-line registers that are equal from reset on, and the patched command delay line, which carries the new bit 9 through every engine, cannot be paired register by register; the equivalence check and equiv prove the layout equal to the patched RTL and its netlist"
+registers = ["g_engine[0].u_engine.u_lane_control.*", "g_engine[*].u_engine.u_lane_control.*stage_scale*", "g_engine[*].u_engine.u_lane_control.command_pass[9]*", "g_engine[*].u_engine.u_lane_control.payload_scale*"]
+reason = "synthesis joins registers of engine 0's delay line that are equal from reset on, and the patched line's bit-9 stages cannot be paired register by register; the equivalence check and equiv prove the layout equal to the patched RTL and its netlist"
