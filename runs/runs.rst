@@ -101,4 +101,5 @@ Records: ``place_01.rst``, ``route_01.rst``, ``route_02.rst``,
 ``signoff_route_02.rst``, ``route_03.rst``, ``signoff_route_03.rst`` (the whole sign-off
 that passed), ``route_04.rst`` (hold margin at FF), ``signoff_route_04.rst``
 (``make signoff`` from a clean checkout), ``eco_01.rst`` (the functional ECO), ``signoff_release_01.rst`` (release 1.0,
-both revisions; ``scd`` / ``scd_eco`` in its row).
+both revisions; ``scd`` / ``scd_eco`` in its row), ``record_01.rst`` (the
+recorded figures of ``scd`` from the released layout).

@@ -1,19 +1,19 @@
 name,figure,value
 scd,bench_trellis_gbps,7.2029
 scd,bench_turnaround_cycles,266
-scd,cell_area_um2,10704
+scd,cell_area_um2,10785.5
 scd,core_area_um2,55532.3
 scd,die_area_um2,58853
 scd,excepted_endpoints,74
 scd,exceptions,12
-scd,hold_slack_ns,0.005164
+scd,hold_slack_ns,0.011211
 scd,max_delays_ns,7.499
 scd,period_ns,0.833
-scd,power_mw,149.357
-scd,setup_slack_ns,0.030007
+scd,power_mw,149.423
+scd,setup_slack_ns,0.029973
 scd,synth_cells,62827
 scd,timed_endpoints,62480
-scd,wire_length_um,635933
+scd,wire_length_um,637874
 scd_eco,bench_trellis_gbps,7.2029
 scd_eco,bench_turnaround_cycles,266
 scd_eco,cell_area_um2,10830
