@@ -8,4 +8,5 @@ include tests/bench.mk
 include ci.mk
 -include checks/checks.mk
 include eco/eco.mk
+include fast/fast.mk
 include signoff.mk

@@ -1,0 +1,91 @@
+"""Source tree of the speed grade scd_fast"""
+
+import glob
+import json
+import os
+import shutil
+import subprocess
+import sys
+import tempfile
+
+SOURCES = ["rtl", "sim", "tb", "flow", "tools", "scripts", "checks", "tests", "constraints",
+           "signoff", "eco", "fast", "Makefile", "ci.mk", "signoff.mk", "design.json"]
+FAST_PERIOD_NS = 0.769
+
+
+def fast_design(path):
+    """The design description with the fast clock and constraints"""
+    design = json.load(open(path))
+    clocks = [clock for clock in design["clocks"] if clock["port"] == "clk_core"]
+    if len(clocks) != 1 or design["clocks"][0] is not clocks[0]:
+        sys.exit("make_tree: clk_core is not the first clock of design.json")
+    clocks[0]["period_ns"] = FAST_PERIOD_NS
+    clocks[0]["target_ns"] = FAST_PERIOD_NS
+    design["flow"]["sdc"] = ["constraints/scd_fast_func.sdc"]
+    return json.dumps(design, indent=2) + "\n"
+
+
+def stage(folder):
+    """Copy the sources and the overlay into folder"""
+    for name in SOURCES:
+        if os.path.isdir(name):
+            shutil.copytree(name, os.path.join(folder, name))
+        else:
+            shutil.copy(name, os.path.join(folder, name))
+    for mode in ("func", "shift"):
+        shutil.copy(f"constraints/scd_fast_{mode}.sdc", os.path.join(folder, f"constraints/scd_{mode}.sdc"))
+    with open(os.path.join(folder, "design.json"), "w") as out:
+        out.write(fast_design("design.json"))
+    with open(os.path.join(folder, "flow/settings.tcl"), "a") as out:
+        out.write("\n" + open("fast/settings.tcl").read())
+    for patch in sorted(glob.glob("fast/*.patch")):
+        print(f"make_tree: applying {patch}")
+        with open(patch) as text:
+            if subprocess.run(["patch", "-p1", "-s", "-d", folder], stdin=text).returncode:
+                sys.exit(f"make_tree: {patch} does not apply")
+
+
+def files(folder):
+    found = set()
+    for root, dirs, names in os.walk(folder):
+        rel = os.path.relpath(root, folder)
+        if rel == ".":
+            dirs[:] = [d for d in dirs if d != "build"]
+        for name in names:
+            found.add(os.path.normpath(os.path.join(rel, name)))
+    return found
+
+
+def same(a, b):
+    if os.path.getsize(a) != os.path.getsize(b):
+        return False
+    with open(a, "rb") as fa, open(b, "rb") as fb:
+        return fa.read() == fb.read()
+
+
+def main():
+    tree, design_out = sys.argv[1], sys.argv[2]
+    os.makedirs(tree, exist_ok=True)
+    with tempfile.TemporaryDirectory(dir=os.path.dirname(os.path.abspath(tree))) as staged:
+        stage(staged)
+        new, old = files(staged), files(tree)
+        written = 0
+        for name in sorted(new):
+            target = os.path.join(tree, name)
+            if name in old and same(os.path.join(staged, name), target):
+                continue
+            os.makedirs(os.path.dirname(target), exist_ok=True)
+            shutil.copy(os.path.join(staged, name), target)
+            written += 1
+        for name in sorted(old - new):
+            os.remove(os.path.join(tree, name))
+        os.makedirs(os.path.dirname(design_out) or ".", exist_ok=True)
+        text = open(os.path.join(staged, "design.json")).read()
+        if not os.path.exists(design_out) or open(design_out).read() != text:
+            with open(design_out, "w") as out:
+                out.write(text)
+    print(f"make_tree: {written} files written, {len(old - new)} removed, {len(new)} in the tree")
+
+
+if __name__ == "__main__":
+    main()

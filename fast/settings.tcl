@@ -1,0 +1,12 @@
+# Flow settings of the speed grade scd_fast
+#
+# Appended to the base revision's flow/settings.tcl in the speed grade's own
+# tree (fast/make_tree.py), so that these lines override the base's. The
+# constraints carry the fast period; what else changes is set here.
+
+# Hold repair margin on the global routes (ps)
+#
+# In fast_01 the worst FF hold end (an edge-store data pin) left global
+# routing at 18 ps, the router kept 11.4 ps and sign-off's extraction 9.0 ps,
+# under the 10 ps margin. Pad every end below 23 ps instead.
+set hold_margin_route 23
