@@ -586,3 +586,107 @@ was neither padded nor cut to meet the estimate.
 
 The throughput figure leaves 0.04% of margin (7.2029 Gb/s at 833 ps), so it is
 measured over the steady state of the workload only.
+
+Speed grade
+-----------
+
+The speed grade ``scd_fast`` is the base revision closed with ``clk_core`` at
+769 ps (1.3 GHz) at SS. Six engines then give 7.80 Gb/s of trellis work, which
+covers a 2.6 Gb/s channel at three global iterations. It keeps the base's RTL,
+ports, pin positions, outline and macros, so that it drops into the same place
+in the SoC. Every other budget is the base's and stays in the same units: the
+port budgets and uncertainties in ps, ``clk_reg``, the shift mode, SLVT at most
+28% of cells, 3% IR drop per rail, 10 ps of hold at FF in both modes and a
+turnaround of at most 272 cycles. The bounds that the base writes as one core
+period (the reset recovery bound and both register-port crossing bounds) are
+769 ps in the speed grade's constraints.
+
+At 769 ps the budgets of the base become:
+
+================================  ============================================================
+item                              budget at 769 ps
+================================  ============================================================
+recursion loop                    one cycle, no exception: 769 ps less 25 ps uncertainty and
+                                  5% OCV
+SRAM read                         218 ps from the typical view, derated 10% (240 ps), straight
+                                  into a register, which leaves about 500 ps of the cycle
+detector input                    375 ps outside, so 369 ps from the pin to the port register
+                                  less uncertainty, instead of 433 ps
+outputs                           333 ps outside, so 411 ps from the port register to the pin
+                                  less uncertainty, instead of 475 ps
+port registers                    within 5% of the period (38 ps) of the mean arrival
+throughput                        six bits per cycle, 7.802 Gb/s at 769 ps against a goal of
+                                  7.8 Gb/s, a margin of 0.03%
+================================  ============================================================
+
+Limiting paths
+~~~~~~~~~~~~~~
+
+The routed base layout (run ``route_04``) was timed by the layout tool with
+the speed grade's constraints. Its 400 worst setup ends at SS, all of them
+failing, fall into these groups, every engine alike:
+
+=========================================  ==========  ======  ============
+end registers                              slack (ps)  ends    at 833 ps
+=========================================  ==========  ======  ============
+soft output, posterior                     -38.7       11      about +30
+soft output, state sums                    -31.0       87      about +30
+backward recursion metrics                 -25.0       136     about +47
+forward recursion metrics                  -17.6       106     about +52
+soft output, detector extrinsic            -12.7       6
+soft output, even and odd pairs            -8.5        50
+soft output, LDPC extrinsic                -5.6        4
+=========================================  ==========  ======  ============
+
+Each of these must gain the negative slack shown and a few ps for routing, so
+the soft output needs about 45 ps and the recursions about 30 ps. The engine,
+pass-state and counter paths keep about 100 ps at 833 ps, so about 36 ps at
+769 ps. These cones are full-adder chains and add-compare-select
+cells that synthesis sized against 833 ps, with 7% of cells in SLVT.
+
+Closing order
+~~~~~~~~~~~~~
+
+The speed grade is closed in the implementation first, in this order, and each
+step is judged at placement or global route before the next is tried:
+
+#. Synthesize against 769 ps. Synthesis then sizes the soft-output and
+   recursion cones and picks their threshold voltage against the real period,
+   which costs nothing in structure and changes no register.
+#. Let the repair at placement, clock tree and global route use SLVT on the
+   failing cones only, with the census holding SLVT at most 28% of cells.
+#. Place each recursion's metric registers and their add-compare-select cells
+   as a tight cluster in the engine's slot, and route the loop's nets on the
+   lower-resistance upper layers.
+#. Keep the clock tree within the base's 60 ps skew target and the port
+   registers within 38 ps of the mean arrival, since a faster leaf eats into
+   the port budgets above.
+
+Hold at FF is padded on the global routes with more margin than the base's,
+because faster cells and shorter paths lose more hold between global routing
+and sign-off.
+
+RTL changes
+~~~~~~~~~~~
+
+The RTL changes only if the implementation falls short. Such a change must be
+cycle-exact at every port over the whole locked testbench: a feed-forward
+register of the soft-output unit moved across its logic, or the
+add-compare-select loop restructured as the recursions above allow. The change
+is a patch applied to a copy of the sources, and every testbench run of the
+patched RTL is traced and compared with the base's trace cycle by cycle. The
+moved registers get an equivalence proof or a written trace argument. No
+multicycle or false path is allowed inside ``clk_core``, and the recursions get
+no exception.
+
+Released revisions
+~~~~~~~~~~~~~~~~~~
+
+The speed grade builds in its own source tree and build folder
+(``build/fast``), made from the project's sources with its own constraints,
+design description and flow settings laid over them. The files that ``scd`` and
+``scd_eco`` build from are not edited, so both keep rebuilding to the same
+databases and the same figures within the record's tolerance. The speed
+grade's pins, pin order and outline are checked against the base's final
+layout by the sign-off's frozen check. The functional ECO is not applied to
+the speed grade.
