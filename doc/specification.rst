@@ -598,8 +598,9 @@ in the SoC. Every other budget is the base's and stays in the same units: the
 port budgets and uncertainties in ps, ``clk_reg``, the shift mode, SLVT at most
 28% of cells, 3% IR drop per rail, 10 ps of hold at FF in both modes and a
 turnaround of at most 272 cycles. The bounds that the base writes as one core
-period (the reset recovery bound and both register-port crossing bounds) are
-769 ps in the speed grade's constraints.
+period are 769 ps in the speed grade's constraints. These are the bound from
+``rst_core_n`` to the clear pins of its synchronizer and both register-port
+crossing bounds.
 
 At 769 ps the budgets of the base become:
 
@@ -610,11 +611,18 @@ recursion loop                    one cycle, no exception: 769 ps less 25 ps unc
                                   5% OCV
 SRAM read                         218 ps from the typical view, derated 10% (240 ps), straight
                                   into a register, which leaves about 500 ps of the cycle
-detector input                    375 ps outside, so 369 ps from the pin to the port register
-                                  less uncertainty, instead of 433 ps
-outputs                           333 ps outside, so 411 ps from the port register to the pin
-                                  less uncertainty, instead of 475 ps
-port registers                    within 5% of the period (38 ps) of the mean arrival
+SRAM setup and hold               the typical view's check times lengthened by 10% at both
+                                  corners, because the view is typical only
+port registers                    clocked within 35 ps of the mean arrival, as in the base
+                                  (the sign-off command allows 5% of the period, 38 ps)
+detector input                    375 ps outside, so 334 ps from the pin to the earliest port
+                                  register after uncertainty and spread (398 ps at 833 ps)
+LDPC input                        333 ps outside, so 376 ps after uncertainty and spread
+                                  (440 ps at 833 ps)
+outputs                           333 ps outside, so 376 ps from the latest port register to
+                                  the pin after uncertainty and spread (440 ps at 833 ps)
+hold at FF                        10 ps in both modes, padded to 23 ps on the global routes
+                                  (18 ps in the base)
 throughput                        six bits per cycle, 7.802 Gb/s at 769 ps against a goal of
                                   7.8 Gb/s, a margin of 0.03%
 ================================  ============================================================
@@ -622,27 +630,31 @@ throughput                        six bits per cycle, 7.802 Gb/s at 769 ps again
 Limiting paths
 ~~~~~~~~~~~~~~
 
-The routed base layout (run ``route_04``) was timed by the layout tool with
-the speed grade's constraints. Its 400 worst setup ends at SS, all of them
-failing, fall into these groups, every engine alike:
+The routed base layout (run ``route_04``) was timed by the layout tool on its
+own extraction, once with the base's constraints and once with the speed
+grade's, so that every slack moves by exactly 64 ps. At 769 ps, 239 ends fail
+in ``clk_core`` with a total negative slack of 2,032 ps, every engine alike:
 
-=========================================  ==========  ======  ============
-end registers                              slack (ps)  ends    at 833 ps
-=========================================  ==========  ======  ============
-soft output, posterior                     -38.7       11      about +30
-soft output, state sums                    -31.0       87      about +30
-backward recursion metrics                 -25.0       136     about +47
-forward recursion metrics                  -17.6       106     about +52
-soft output, detector extrinsic            -12.7       6
-soft output, even and odd pairs            -8.5        50
-soft output, LDPC extrinsic                -5.6        4
-=========================================  ==========  ======  ============
+=========================================  =========  =========  ======
+end registers                              at 833 ps  at 769 ps  failing
+                                                                 ends
+=========================================  =========  =========  ======
+soft output, posterior                     +25.3      -38.7      10
+soft output, state sums                    +33.0      -31.0      65
+backward recursion metrics                 +39.0      -25.0      67
+forward recursion metrics                  +46.4      -17.6      68
+soft output, detector extrinsic            +51.3      -12.7      4
+soft output, even and odd pairs            +55.5      -8.5       21
+soft output, LDPC extrinsic                +58.4      -5.6       4
+soft output, saturation flag               +75.4      +11.4      0
+engine backward-metric registers           +89.4      +25.4      0
+pass state, counters, output buffer        +94.5      +30.5      0
+=========================================  =========  =========  ======
 
-Each of these must gain the negative slack shown and a few ps for routing, so
-the soft output needs about 45 ps and the recursions about 30 ps. The engine,
-pass-state and counter paths keep about 100 ps at 833 ps, so about 36 ps at
-769 ps. These cones are full-adder chains and add-compare-select
-cells that synthesis sized against 833 ps, with 7% of cells in SLVT.
+Slack is in ps at SS. Each failing group must gain the slack shown and a few
+ps for routing, so the soft output needs about 45 ps and the recursions about
+30 ps. These cones are full-adder chains and add-compare-select cells that
+synthesis sized against 833 ps, with 7% of cells in SLVT.
 
 Closing order
 ~~~~~~~~~~~~~
@@ -662,9 +674,12 @@ step is judged at placement or global route before the next is tried:
    registers within 38 ps of the mean arrival, since a faster leaf eats into
    the port budgets above.
 
-Hold at FF is padded on the global routes with more margin than the base's,
-because faster cells and shorter paths lose more hold between global routing
-and sign-off.
+Hold at FF is padded on the global routes to 23 ps, 5 ps more than in the
+base. In the first run at 769 ps (``fast_01``) an edge-store data pin left
+global routing at 18 ps and kept only 9.0 ps at sign-off. Synthesis and
+repair put some flops in LVT or SLVT (304 of 13,690 in ``fast_01``, 267 in the
+base), and a faster flop shortens every hold path that it launches, the scan
+hops among them. Sign-off's hold at FF in shift mode covers those hops.
 
 RTL changes
 ~~~~~~~~~~~
@@ -689,4 +704,6 @@ design description and flow settings laid over them. The files that ``scd`` and
 databases and the same figures within the record's tolerance. The speed
 grade's pins, pin order and outline are checked against the base's final
 layout by the sign-off's frozen check. The functional ECO is not applied to
-the speed grade.
+the speed grade, so it has the base's register map without the scaling
+registers. Its a-priori registers still keep the 300 ps of setup slack that
+the ECO insertion point needs, which the project's own check measures.
