@@ -143,10 +143,11 @@ check-floorplan-fails: $(PLACED_DEF)
 	    echo "check_floorplan passed wrong targets"; exit 1; \
 	else echo "check_floorplan failed wrong targets as it must"; fi
 
-# Pictures of the routed layout for runs/: the whole block, engine slot 2,
-# and the congestion of the global route, in 64 colours to keep them small.
-# Slot 2 starts after the core
-# margin, the 35.1 um west end and two slots of 93.51 um.
+# Pictures of the routed layout for runs/: the whole block, engine slot 2, the
+# power grid and the congestion of the global route, in 64 colours to keep them
+# small. The whole block is a picture of the cells blended with one of the
+# routing at 40%, so that the cells show through the wires. Slot 2 starts after
+# the core margin, the 35.1 um west end and two slots of 93.51 um.
 PICTURE_DIR := $(FLOW_DIR)/pictures
 pictures: $(FINAL_DEF)
 	@mkdir -p $(PICTURE_DIR)
@@ -155,6 +156,9 @@ pictures: $(FINAL_DEF)
 	  openroad -exit -no_init flow/pictures.tcl > $(PICTURE_DIR)/pictures.log 2>&1
 	QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(PICTURE_DIR) PICTURE_DEF=$(GROUTE_DEF) \
 	  openroad -exit -no_init -threads 4 flow/congestion_picture.tcl > $(PICTURE_DIR)/congestion.log 2>&1
-	@for picture in scd_routed_full scd_slot_2 scd_congestion; do \
+	convert $(PICTURE_DIR)/full_cells.png $(PICTURE_DIR)/full_routing.png \
+	  -compose blend -define compose:args=40 -composite \
+	  -compose over -draw "$$(cat $(PICTURE_DIR)/macro_labels.mvg)" +dither -colors 64 PNG8:runs/scd_routed_full.png
+	@for picture in scd_slot_2 scd_congestion scd_grid; do \
 	  convert $(PICTURE_DIR)/$$picture.png -colors 64 PNG8:runs/$$picture.png; done
 	@ls -l runs/*.png
