@@ -2,10 +2,14 @@
 
 CI_DIR := build/ci
 
-.PHONY: ci ci-function ci-flow ci-eco ci-early
+.PHONY: ci ci-function ci-layouts ci-flow ci-fast ci-eco ci-early
 
-ci: ci-function ci-flow ci-eco ci-early
+ci: ci-function ci-layouts ci-eco ci-early
 	@echo "ci: all steps passed"
+
+# Lay out the base and the speed grade side by side
+ci-layouts:
+	$(MAKE) -j 2 --output-sync=target ci-flow ci-fast
 
 # Lock, design description, testbench, coverage and mutants, then the
 # four-state runs and their bad case
@@ -20,6 +24,17 @@ ci-flow:
 	$(MAKE) check-flow check-flow-fails check-floorplan check-floorplan-fails
 	$(MAKE) final
 	$(MAKE) check-equiv-final
+
+# The speed grade through detailed routing, its checks, its early sign-off on
+# the placed design, the proof of its final netlist, and the sign-off
+# command's lock, design and testbench groups
+ci-fast:
+	$(MAKE) fast-route
+	$(FAST_MAKE) check-flow check-flow-fails check-floorplan check-floorplan-fails
+	signoff run signoff/scd_fast.toml --early $(FAST_FLOW)/3_place.def --out $(CI_DIR)/fast_early
+	$(MAKE) fast-final
+	$(FAST_MAKE) check-equiv-final
+	signoff run signoff/scd_fast.toml --only lock,design,bench -j 4 --out $(CI_DIR)/fast_function
 
 # The ECO revision on the base layout just routed: its layout through
 # detailed routing, the proof of its netlist against the patched RTL, its grid,

@@ -2,7 +2,7 @@
 
 SIGNOFF_DIR := build/signoff
 
-.PHONY: views signoff signoff-own release
+.PHONY: views views-base views-eco signoff signoff-own release
 
 # Timing views a corner a session, then the abstract and the constraints
 # $(1) flow folder of the revision
@@ -21,17 +21,26 @@ define write_views
 	@ls -l $(1)/views
 endef
 
-views: $(FINAL_GDS) $(ECO_FINAL_GDS)
+views-base: $(FINAL_GDS)
 	$(call write_views,$(FLOW_DIR))
+
+views-eco: $(ECO_FINAL_GDS) views-base
 	$(call write_views,$(ECO_FLOW))
 
-# Rebuild both revisions, run the sign-off command on each and the project's
-# own checks on both layouts. The figures go to runs/signoff.csv.
+views: views-base views-eco fast-views
+
+# Rebuild the three levels, run the sign-off command on each and the project's
+# own checks on every layout. The figures go to runs/signoff.csv.
+#
+# The base and the speed grade lay out side by side, with the speed grade on
+# its own pinned thread count.
 SIGNOFF_FLAGS ?= --record
-signoff: views
+signoff:
+	$(MAKE) -j 2 --output-sync=target views
 	code=0; \
 	signoff run signoff/scd.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/scd || code=1; \
 	signoff run signoff/scd_eco.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/scd_eco || code=1; \
+	signoff run signoff/scd_fast.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/scd_fast || code=1; \
 	$(MAKE) signoff-own || code=1; \
 	exit $$code
 
@@ -39,6 +48,7 @@ signoff-own:
 	code=0; \
 	$(MAKE) check-flow check-floorplan-final checks-final checks-fails bench-four-state bench-four-state-fails || code=1; \
 	$(MAKE) checks-eco || code=1; \
+	$(MAKE) fast-checks || code=1; \
 	exit $$code
 
 # The whole of make signoff with the command's release bars, under which an

@@ -1,8 +1,8 @@
-# Speed grade scd_fast: the base RTL closed with clk_core at 769 ps
-#
-# The speed grade runs the base revision's make targets in a tree of its own
-# (fast/make_tree.py), so that the base's and the ECO's inputs never change.
-# Its flow uses FAST_THREADS threads, so that it can run beside the base's.
+# Speed grade scd_fast
+
+# Run the base's make targets in a tree of its own (fast/make_tree.py), so that
+# the base's and the ECO's inputs never change. The thread count is pinned, so
+# that the layout repeats, and leaves the base's flow its own share.
 
 FAST_DIR := build/fast
 FAST_TREE := $(FAST_DIR)/tree
@@ -11,8 +11,8 @@ FAST_FLOW := $(FAST_TREE)/build/flow
 FAST_THREADS ?= 7
 FAST_MAKE = $(MAKE) -C $(FAST_TREE) FLOW_THREADS=$(FAST_THREADS)
 
-.PHONY: fast-tree fast-synth fast-place fast-cts fast-groute fast-route fast-final fast-early \
-        fast-check-flow fast-checks
+.PHONY: fast-tree fast-synth fast-place fast-cts fast-groute fast-route fast-final fast-views \
+        fast-checks
 
 fast-tree:
 	@python3 fast/make_tree.py $(FAST_TREE) $(FAST_DESIGN)
@@ -24,3 +24,11 @@ fast-synth fast-place fast-cts fast-groute fast-route: fast-tree
 
 fast-final: fast-tree
 	$(FAST_MAKE) final
+
+# Views of the speed grade, with its own constraints
+fast-views: fast-final
+	$(FAST_MAKE) views-base
+
+# Flow, floorplan and project checks on the speed grade's layout
+fast-checks: fast-final
+	$(FAST_MAKE) check-flow check-floorplan-final checks-final checks-fails
