@@ -9,10 +9,10 @@ FAST_TREE := $(FAST_DIR)/tree
 FAST_DESIGN := $(FAST_DIR)/design.json
 FAST_FLOW := $(FAST_TREE)/build/flow
 FAST_THREADS ?= 7
-FAST_MAKE = $(MAKE) -C $(FAST_TREE) FLOW_THREADS=$(FAST_THREADS)
+FAST_MAKE = $(MAKE) -C $(FAST_TREE) FLOW_THREADS=$(FAST_THREADS) ROUTED_STAGE=5_3_eco CHECK_ROUTED_DEF=build/flow/5_3_eco.def
 
 .PHONY: fast-tree fast-synth fast-place fast-cts fast-groute fast-route fast-final fast-views \
-        fast-checks
+        fast-checks fast-pins
 
 fast-tree:
 	@python3 fast/make_tree.py $(FAST_TREE) $(FAST_DESIGN)
@@ -32,3 +32,7 @@ fast-views: fast-final
 # Flow, floorplan and project checks on the speed grade's layout
 fast-checks: fast-final
 	$(FAST_MAKE) check-flow check-floorplan-final checks-final checks-fails
+
+# Write the pin commands again from the base's final layout
+fast-pins: $(FINAL_DEF)
+	python3 fast/base_pins.py $(FINAL_DEF) > fast/base_pins.tcl
