@@ -231,3 +231,103 @@ before any patch was written. The table keeps what held up. Runs named
 
 The review also asked for an estimate of the cells against the 500 that the
 ECO may add or move. The ECO run record gives the count.
+
+Review of the speed grade
+-------------------------
+
+The speed-grade section of the specification was read against the
+requirements and the plan's speed-grade section alone, with the speed grade's
+constraints for the bounds written in ps. The reading found the SRAM read
+budget, the crossing and reset bounds, the skew target, the turnaround, the
+throughput arithmetic and the shift mode sound. The crossing bound from
+``clk_core`` to ``clk_reg`` is stricter at 769 ps than it needs to be, which
+is safe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - F1
+     - The port budgets at 769 ps left out the port-register spread, so the
+       detector input was given 369 ps where an early register leaves 334 ps.
+       The spread allowed was 5% of the period (38 ps), looser in ps than the
+       base's 35 ps while the budgets shrank. The LDPC input had no row.
+     - moderate
+     - The budgets are given after uncertainty and spread, the LDPC input
+       has its row, and the port registers keep the base's 35 ps.
+     - sign-off ``clocks`` (port skew) and ``slack`` (port paths) on
+       ``fast_05``, the project's clock check at 35 ps on the same layout
+   * - F2
+     - The table of limiting paths came from the 400 worst ends, which
+       included passing ones, and its 833 ps column came from another run
+       and extraction (slack moved by 68 to 72 ps instead of 64).
+     - moderate
+     - Both columns come from one timing session of ``route_04`` with the
+       two sets of constraints, every slack moving by exactly 64 ps, over
+       every failing end (239 ends, 2,032 ps total negative slack).
+     - the table of limiting paths
+   * - F3
+     - The plan asks for 65 ps more from the soft output and 35 ps from the
+       recursions, which its own figures (30 ps and 50 ps kept at 833 ps)
+       do not give.
+     - minor
+     - The specification takes the slack needed from the matched timing of
+       F2 (about 45 ps and 30 ps). The plan is not changed here.
+     - the table of limiting paths
+   * - F4
+     - The SRAM setup and hold times come from a typical view and were not
+       derated, while only the SRAM delays were. At FF a data pin of a
+       128x64 bank then kept 15.8 ps by the layout tool (``fast_02``), and
+       5.0 ps less with the hold time lengthened by 10%.
+     - moderate
+     - The speed grade's constraints lengthen the SRAM check times by 10% at
+       both corners, and the flow pads hold against them.
+     - sign-off ``slack`` (setup at SS and hold at FF to every SRAM pin) on
+       ``fast_05``
+   * - F5
+     - "More hold margin than the base's" had no number, and faster flops
+       shorten the scan hops that they launch.
+     - moderate
+     - Hold is padded to 23 ps on the global routes (18 ps in the base). The
+       flops' threshold voltage is not restricted. The census shows how many
+       flops are LVT or SLVT.
+     - sign-off ``slack`` (hold at FF in func and shift) on ``fast_05``, the
+       scan shift simulation through all 12 chains of its final netlist
+   * - F6
+     - The SLVT cap was to be measured only after repair, while synthesis at
+       769 ps could put the failing cones, a large share of the cells, in
+       SLVT first.
+     - minor
+     - No change. The census runs after synthesis, after placement and on
+       the final netlist. Synthesis at 769 ps put 8.1% of cells in SLVT.
+     - census after synthesis and placement in the flow, the final census
+       and sign-off's count on ``fast_05``
+   * - F7
+     - Dynamic power rises by 833/769 at the faster clock and leakage with
+       more SLVT, while the IR budget keeps the macro figures of 0.8, 1.5 and
+       0.6 mW that the limits give.
+     - minor
+     - The limits fix the macro figures, and the power grid is the base's.
+       Scaled by 833/769 the 42 macros draw 2.9 mW more, about 2% of the
+       block, against a drop that stays well under its 3% limit.
+     - sign-off ``power`` and ``ir`` on ``fast_05``, sign-off ``grid``
+   * - F8
+     - The 300 ps ECO reserve is a budget of the base, and at 769 ps it can
+       be used up. Writing the scaling bit does nothing in the speed grade.
+     - minor
+     - The specification says that the speed grade has the base's register
+       map without the scaling registers, and that its a-priori registers
+       still keep 300 ps.
+     - the project's ECO-point slack check on ``fast_05``
+   * - F9
+     - A third full-size layout in CI may take CI past 30 minutes.
+     - minor
+     - The base and the speed grade lay out side by side with pinned thread
+       counts. The README gives the measured CI time if it passes 30
+       minutes.
+     - CI time of the release commit
