@@ -97,9 +97,60 @@ fill and taps, and utilization counts cells, taps and macros over the core.
      - 0
      - 59.9% / 60.0%
 
+   * - ``fast_01``
+     - ``d50c5c9``
+     - GDS, sign-off timing (``scd_fast``)
+     - +20.7 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 0
+     - 7.1% SLVT placed
+
+   * - ``fast_02``
+     - ``d50c5c9``
+     - GDS, sign-off timing
+     - +21.0 (sign-off)
+     - 0
+     - +15.4 (sign-off)
+     - 0
+     - 0
+     - slew over at 2 pins
+
+   * - ``fast_03``
+     - ``d50c5c9``
+     - GDS
+     - +15.1 (layout tool)
+     - 0
+     - +13.7 (layout tool)
+     - 0
+     - 0
+     - 6.1% SLVT placed
+
+   * - ``fast_04``
+     - ``d50c5c9``
+     - GDS, sign-off timing
+     - +48.2 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - 6.5% SLVT placed
+
+   * - ``fast_05``
+     - ``d50c5c9``
+     - timing ECO, GDS, whole sign-off
+     - +48.2 (sign-off)
+     - 0
+     - +14.2 (sign-off)
+     - 0
+     - 0
+     - 62,757 synthesized, 11,056 um2, 60.4%, 10.9% SLVT
+
 Records: ``place_01.rst``, ``route_01.rst``, ``route_02.rst``,
 ``signoff_route_02.rst``, ``route_03.rst``, ``signoff_route_03.rst`` (the whole sign-off
 that passed), ``route_04.rst`` (hold margin at FF), ``signoff_route_04.rst``
 (``make signoff`` from a clean checkout), ``eco_01.rst`` (the functional ECO), ``signoff_release_01.rst`` (release 1.0,
 both revisions; ``scd`` / ``scd_eco`` in its row), ``record_01.rst`` (the
-recorded figures of ``scd`` from the released layout).
+recorded figures of ``scd`` from the released layout), ``fast.rst`` (the speed
+grade ``scd_fast``, runs ``fast_01`` to ``fast_05``).
