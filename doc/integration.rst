@@ -8,8 +8,9 @@ has to provide and what you get with the block.
 Revisions
 ---------
 
-Two revisions of the block ship, with the same outline, pins, macros, clock
-tree and power grid:
+Three levels of the block ship, with the same outline, pins, macros and power
+grid. ``scd`` and ``scd_eco`` also share their clock tree, and ``scd_fast``
+has a clock tree built by the same script on its own placement:
 
 =============  ==============================================================
 revision       function
@@ -18,6 +19,9 @@ revision       function
                ignored and reads 0
 ``scd_eco``    the base decoder with the a-priori value scaled by 3/4 in every
                engine while ``CTRL.SCALE`` is 1; ``ID`` reads revision 2
+``scd_fast``   the speed grade: the base decoder closed with ``clk_core`` at
+               1.3 GHz (769 ps), with the base's RTL and register map, so
+               ``ID`` reads revision 1
 =============  ==============================================================
 
 ``CTRL.SCALE`` is 0 after a register reset, and with it left at 0 ``scd_eco``
@@ -33,7 +37,8 @@ Views
 -----
 
 ``make views`` writes the hand-off views of ``scd`` into
-``build/flow/views`` and those of ``scd_eco`` into ``build/eco/flow/views``:
+``build/flow/views``, those of ``scd_eco`` into ``build/eco/flow/views`` and
+those of ``scd_fast`` into ``build/fast/tree/build/flow/views``:
 
 ====================================  ====================================================
 file                                  contents
@@ -77,7 +82,7 @@ of the drop with the block's measured figure.
 Clocks and resets
 -----------------
 
-``clk_core`` (1.2 GHz) and ``clk_reg`` (150 MHz) are asynchronous to each
+``clk_core`` (1.2 GHz, 1.3 GHz in ``scd_fast``) and ``clk_reg`` (150 MHz) are asynchronous to each
 other and both enter at the west edge. They are driven by the top level's
 clock buffers (BUFx8). The port budgets count from the block's mean clock
 arrival, which the timing models carry as clock-tree delay, so balance the
@@ -95,12 +100,34 @@ figure                                 SS          FF
 The port registers of both clocks are clocked at most 8.9 ps from their
 clock's mean arrival, at the worst corner.
 
+``scd_fast`` runs ``clk_core`` at 1.3 GHz and keeps every port budget of the
+base in ps, so the top level drives it exactly as the base. Its clock tree is
+its own, so balance the top level's tree to its latency. The whole sign-off of
+run ``fast_05`` gives:
+
+=====================================  ==========  ==========  ==========
+figure                                 SS          TT          FF
+=====================================  ==========  ==========  ==========
+``clk_core`` mean insertion delay      428 ps      326 ps      268 ps
+``clk_reg`` mean insertion delay       427 ps      300 ps      231 ps
+``clk_core`` port registers from the   13.6 ps     9.9 ps      8.3 ps
+mean arrival, at most
+``clk_reg`` port registers from the    0.5 ps      0.5 ps      0.7 ps
+mean arrival, at most
+=====================================  ==========  ==========  ==========
+
 The block keeps 10 ps of hold at FF at its boundary and inside, for the few ps
 that flat timing at the top level reads worse than the block alone. In
 ``route_04`` the worst hold at FF is 11.2 ps inside the block, 18.8 ps from a
 register-port input, 22.8 ps from a detector input, 26.8 ps from an LDPC
 input and 60.2 ps to an output, with the input delays at 0 ps. The scan inputs
 keep 11.3 ps.
+
+In ``scd_fast`` (run ``fast_05``) sign-off reads the worst hold at FF as
+14.2 ps inside the block and 46.5 ps to an output. The layout tool, timing the
+final layout at FF alone, reads 23.5 ps from a register-port input, 18.3 ps
+from a detector input, 18.7 ps from an LDPC input and 19.1 ps from a scan
+input, with the input delays at 0 ps.
 
 Both resets are asynchronous and active low, and each needs at least four
 cycles of its own clock. The reset sequence and what each reset does alone

@@ -11,7 +11,10 @@ the SS corner (0.63 V, 100 C).
 
 Two revisions ship. `scd` is the base decoder. `scd_eco` adds, by a functional
 ECO on the routed base, the scaling of the LDPC a-priori value by 3/4 behind
-the enable `CTRL.SCALE`, which is off after reset.
+the enable `CTRL.SCALE`, which is off after reset. The speed grade `scd_fast`
+is the base decoder closed with `clk_core` at 1.3 GHz (769 ps), so six engines
+do 7.8 Gb/s of trellis work. It has the base's RTL, pins, outline and macros,
+and its own constraints, flow settings and layout.
 
 **Status: release 1.0, signed off.** `make release` in a clean clone (built at commit `e96084c`, at `c10ef6b` when it ran, with no flow input changed; run `release_01`, 56 minutes) gave SIGNOFF PASS under the release bars on both `scd` and `scd_eco`, and every own script passed on both layouts. Excerpts are in `runs/signoff_release_01.rst`, and the figures in `runs/signoff.csv`.
 
@@ -26,28 +29,28 @@ clone, at commit `c10ef6b`), judged by the sign-off command unless the
 source says otherwise. The base layout is that of `route_04` and the ECO
 layout that of `eco_01`.
 
-| target | limit | `scd` | `scd_eco` | source |
-|---|---|---|---|---|
-| core clock, setup | 833 ps at SS, 25 ps uncertainty, 5% OCV | +30.0 ps | +30.0 ps | sign-off timing, worst slack func SS |
-| hold | 8 ps uncertainty, also at FF | +11.2 ps (func FF), +11.2 ps (shift FF) | +11.2 ps (func FF), +11.2 ps (shift FF) | sign-off timing |
-| hold margin kept for the top level | 10 ps at FF | met | met | sign-off timing |
-| port budgets | det 375/333 ps, LDPC 333 ps, register port 3.3 ns | met | met | sign-off timing |
-| core skew | 60 ps | 28.7 ps | 29.3 ps | sign-off clocks |
-| port registers from the mean | 35 ps | 8.9 ps | 8.8 ps | sign-off clocks |
-| SLVT share | at most 28% of cells | 7.0% | 7.2% | `check-census-final`, `check-census-eco` |
-| static IR drop | 3% per rail | 0.69% at 149.4 mW | 0.69% at 148.2 mW | sign-off ir, power (estimate: typical SRAM views) |
-| DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean | 0 violations, LVS clean | sign-off drc, lvs (see below) |
-| die area | at most 58,900 um2 (outline frozen) | 58,853 um2 | 58,853 um2 | sign-off layout |
-| utilization | 58% at the start | 59.9% routed | 60.0% routed | sign-off placement |
-| cells | planned at about 75,000, ceiling 150,000 | 62,827 synthesized | 62,406 synthesized (patched RTL) | synthesis |
-| scan | 12 chains within 10% | 12 chains of 1,140 to 1,141 flops | 12 chains of 1,141 to 1,166 flops (spread 2.2%) | `check-scan-final`, `check-scan-eco` |
-| ECO reserve | 300 ps at the a-priori inputs | 384 to 427 ps | used by the scaler | `check-eco-slack` |
-| ECO size | at most 500 cells added or moved | | 435 added, 0 moved | sign-off frozen and goals |
-| turnaround | at most 272 cycles | 266 | 266 | bench |
-| throughput | at least 7.2 Gb/s | 7.2029 Gb/s | 7.2029 Gb/s (enable on) | bench `workload`, `scale_workload` |
-| router DRC | none | 0 | 0 | sign-off routing |
-| bench, coverage | every run passes | 12 of 12, 99.8% lines, 99.5% branches | 12 of 12, 99.8% lines, 99.5% branches | sign-off bench, coverage |
-| mutants | caught or shown equivalent | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | sign-off mutants |
+| target | limit | `scd` | `scd_eco` | `scd_fast` | source |
+|---|---|---|---|---|---|
+| core clock, setup | 833 ps at SS (769 ps for `scd_fast`), 25 ps uncertainty, 5% OCV | +30.0 ps | +30.0 ps | +48.2 ps at 769 ps | sign-off timing, worst slack func SS |
+| hold | 8 ps uncertainty, also at FF | +11.2 ps (func FF), +11.2 ps (shift FF) | +11.2 ps (func FF), +11.2 ps (shift FF) | +14.2 ps (func FF), +14.2 ps (shift FF) | sign-off timing |
+| hold margin kept for the top level | 10 ps at FF | met | met | met | sign-off timing |
+| port budgets | det 375/333 ps, LDPC 333 ps, register port 3.3 ns | met | met | met | sign-off timing |
+| core skew | 60 ps | 28.7 ps | 29.3 ps | 29.2 ps (own check) | sign-off clocks |
+| port registers from the mean | 35 ps | 8.9 ps | 8.8 ps | 13.6 ps | sign-off clocks |
+| SLVT share | at most 28% of cells | 7.0% | 7.2% | 10.9% | `check-census-final`, `check-census-eco` |
+| static IR drop | 3% per rail | 0.69% at 149.4 mW | 0.69% at 148.2 mW | 0.59% at 157.2 mW | sign-off ir, power (estimate: typical SRAM views) |
+| DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean | sign-off drc, lvs (see below) |
+| die area | at most 58,900 um2 (outline frozen) | 58,853 um2 | 58,853 um2 | 58,853 um2 | sign-off layout |
+| utilization | 58% at the start | 59.9% routed | 60.0% routed | 60.4% routed (own check) | sign-off placement |
+| cells | planned at about 75,000, ceiling 150,000 | 62,827 synthesized | 62,406 synthesized (patched RTL) | 62,757 synthesized | synthesis |
+| scan | 12 chains within 10% | 12 chains of 1,140 to 1,141 flops | 12 chains of 1,141 to 1,166 flops (spread 2.2%) | 12 chains of 1,140 to 1,141 flops | `check-scan-final`, `check-scan-eco` |
+| ECO reserve | 300 ps at the a-priori inputs | 384 to 427 ps | used by the scaler | 352 to 367 ps (ECO not applied) | `check-eco-slack` |
+| ECO size | at most 500 cells added or moved | | 435 added, 0 moved |  | sign-off frozen and goals |
+| turnaround | at most 272 cycles | 266 | 266 | 266 | bench |
+| throughput | at least 7.2 Gb/s (7.8 Gb/s for `scd_fast`) | 7.2029 Gb/s | 7.2029 Gb/s (enable on) | 7.8023 Gb/s (goal 7.8) | bench `workload`, `scale_workload` |
+| router DRC | none | 0 | 0 | 0 | sign-off routing |
+| bench, coverage | every run passes | 12 of 12, 99.8% lines, 99.5% branches | 12 of 12, 99.8% lines, 99.5% branches | 12 of 12, 99.8% lines, 99.5% branches | sign-off bench, coverage |
+| mutants | caught or shown equivalent | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | sign-off mutants |
 
 Every own script passed on both layouts in the same run: the flow and
 floorplan checks, scan shift through every chain, the four-state reset check,
@@ -98,26 +101,28 @@ minutes in a fresh clone on this machine. Other targets:
 | `make synth`, `floorplan`, `grid`, `place`, `cts`, `groute`, `route`, `final` | flow stages, each redone only when the content of its inputs changes |
 | `make eco-synth`, `eco-patch`, `eco-layout` | the ECO: synthesis of the patched RTL, the patch of the final base database, and its layout to GDS |
 | `make eco-bench`, `eco-bench-four-state`, `eco-bench-compare` | the patched bench, in both simulators, and the comparison with the base |
-| `make views` | hand-off views of both revisions: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode |
-| `make signoff` | rebuild both revisions to GDS, write the views, run the whole sign-off command on both and every own check on both layouts |
+| `make fast-final`, `fast-views`, `fast-checks` | the speed grade: its layout to GDS in its own tree under `build/fast`, its views, and every own check on its layout |
+| `make views` | hand-off views of the three levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode |
+| `make signoff` | rebuild the three levels to GDS (the base and the speed grade side by side), write the views, run the whole sign-off command on each and every own check on every layout |
 | `make release` | `make signoff` with the command's release bars |
 | `make pictures` | the pictures in `runs/` |
 
 The flow writes into `build/`, which should be a link to a folder outside the
 checkout. The tools that each step uses, and their versions, are listed in
 `tools/README.rst`. The sign-off command `signoff` is installed on the machine
-and configured in `signoff/scd.toml` and `signoff/scd_eco.toml`.
+and configured in `signoff/scd.toml`, `signoff/scd_eco.toml` and
+`signoff/scd_fast.toml`.
 
 ## Documents
 
 | document | contents |
 |---|---|
-| `doc/specification.rst` | function, structure, floorplan, budgets and the ECO |
+| `doc/specification.rst` | function, structure, floorplan, budgets, the ECO and the speed grade |
 | `doc/interface.rst` | ports, registers of both revisions and resets |
 | `doc/floorplan_notes.rst` | outline, slots, grid, scan, clock tree and routing |
 | `doc/verification.rst` | testbench runs, coverage, mutants and own checks |
 | `doc/design_review.rst` | review findings and the tests that cover them |
 | `doc/integration.rst` | what the top level provides and gets, and the revisions |
 | `doc/closure.rst` | final figures of both revisions, exceptions, ECO counts |
-| `doc/release_notes.rst` | release 1.0 |
+| `doc/release_notes.rst` | releases 1.0 and 1.1 |
 | `runs/` | run table, run records and pictures |
