@@ -12,7 +12,7 @@ FAST_THREADS ?= 7
 FAST_MAKE = $(MAKE) -C $(FAST_TREE) FLOW_THREADS=$(FAST_THREADS) ROUTED_STAGE=5_3_eco CHECK_ROUTED_DEF=build/flow/5_3_eco.def
 
 .PHONY: fast-tree fast-synth fast-place fast-cts fast-groute fast-route fast-final fast-views \
-        fast-checks fast-pins
+        fast-checks fast-pins fast-pictures
 
 fast-tree:
 	@python3 fast/make_tree.py $(FAST_TREE) $(FAST_DESIGN)
@@ -36,3 +36,9 @@ fast-checks: fast-final
 # Write the pin commands again from the base's final layout
 fast-pins: $(FINAL_DEF)
 	python3 fast/base_pins.py $(FINAL_DEF) > fast/base_pins.tcl
+
+# Picture of the speed grade's routed layout for runs/
+fast-pictures: fast-final
+	@mkdir -p $(FAST_TREE)/runs
+	$(FAST_MAKE) pictures
+	cp $(FAST_TREE)/runs/scd_routed_full.png runs/scd_fast_routed_full.png

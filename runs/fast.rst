@@ -35,6 +35,9 @@ files were committed, with the constraints that commit ``32e5880`` holds.
 ``fast_02`` is ``32e5880``, ``fast_04`` is ``7187f84`` and ``fast_05`` is
 ``8ab496a``. ``fast_03`` is ``7187f84`` without the pin placement.
 
+The routed layout of ``fast_05`` before its timing ECO, which added three
+cells, is ``runs/scd_fast_routed_full.png`` (``make fast-pictures``).
+
 Limiting paths before and after
 -------------------------------
 
