@@ -90,6 +90,32 @@ register port, 37 new flops, buffers for slew and hold pads (run record
 clock tree; its only exceptions are the 37 new flops, which are new sinks on
 existing clock leaves. The power grid equals the base's shape for shape.
 
+Speed grade
+-----------
+
+``scd_fast`` is the base RTL closed with ``clk_core`` at 769 ps (run
+``fast_05``, whole sign-off at commit ``8ab496a``). Its constraints are the
+base's with the period, the ``rst_core_n`` bound and both crossing bounds at
+769 ps and the SRAM check times lengthened by 10%, so it has the same 12
+exceptions on 74 endpoints. Worst slack in ps:
+
+============  ======  ==============  ==============
+mode          corner  setup           hold
+============  ======  ==============  ==============
+func          SS      +48.2           +40.8
+func          TT      +166.4          +29.0
+func          FF      +221.2          +14.2
+shift         SS      +4812.8         +36.8
+shift         TT      +4833.9         +29.0
+shift         FF      +4846.7         +14.2
+============  ======  ==============  ==============
+
+Its clock tree gives ``clk_core`` 428 ps of insertion at SS and 268 ps at FF,
+29.2 ps of skew at SS by the project's check, port registers within 13.6 ps
+of the mean and a clock slew of 27.6 ps. It draws 157.2 mW in the workload at
+TT with 0.59% of static IR drop, and 10.9% of its cells are SLVT. The run
+record ``fast.rst`` in ``runs/`` gives the runs that led to it.
+
 What sign-off did not check
 ---------------------------
 
@@ -112,5 +138,8 @@ What sign-off did not check
   behind the retimed registers, engine 0's edge-store address pins among
   them, never changed in those cycles. ``scd_eco`` with the narrowed list
   rests 304 of 44,499 points on random cycles, with the same 233 unchanged.
+- The ``rtl`` comparison of ``scd_fast`` rests 1,248 of its 44,349 compare
+  points on random cycles, against 303 in the base. The cause was not
+  analysed. The equivalence proof of its final netlist covers them.
 - The crossings check does not judge pulse width, data stability or reset
   domains; the testbench covers the handshakes and resets.

@@ -167,8 +167,8 @@ What was not checked
 - The flow check reads the reports of detailed routing, before the timing ECO
   (hold 6.1 ps there by the layout tool). Sign-off judged the layout after it.
 - The ``rtl`` comparison of the speed grade rests 1,248 of its 44,349 compare
-  points on random cycles (303 in the base), since the two netlists come from
-  different synthesis runs. The equivalence proofs of the final netlist
-  against the RTL cover them.
+  points on random cycles, against 303 in the base. The cause was not
+  analysed. The equivalence proof of the final netlist against the RTL covers
+  them.
 - No placement clusters, layer rules or SLVT limits on cones were tried,
   because the first run already met setup. Their effect is unknown.
