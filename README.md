@@ -75,6 +75,12 @@ kept in `tests/cases`.
   the equivalence proofs cover them.
 - Flat timing with the SoC was not run; the block keeps 10 ps of hold at FF for
   it.
+- The `rtl` comparison of `scd_fast` rests 1,248 of its 44,349 compare points
+  on random cycles (303 in the base); the equivalence proof of its final
+  netlist covers them.
+- The speed grade's setup margin (+48.2 ps) is partly the outcome of one
+  placement. A run that differed only in its pin positions ended 25 ps lower
+  by the layout tool (`runs/fast.rst`).
 
 ## Open items
 
@@ -87,13 +93,15 @@ The test command is
     make ci
 
 It runs the sign-off command's lock, design, testbench, coverage and mutant
-groups and the four-state runs, the flow at full size through detailed routing
-with the flow and floorplan checks, the final stage with the equivalence proof
-of the final netlist, the ECO stage on the layout just routed with the
+groups and the four-state runs. It then lays out the base and the speed grade
+side by side through detailed routing, each with the flow and floorplan checks,
+the final stage and the equivalence proof of the final netlist, and for the
+speed grade the early sign-off of the placed design and the command's lock,
+design and bench groups. Last come the ECO stage on the base layout with the
 equivalence proof of its netlist against the patched RTL, its grid check, the
-command's lock, design and bench groups for `scd_eco` and the cycle-exact
-comparison, and the early sign-off of the placed design. It took 25
-minutes in a fresh clone on this machine. Other targets:
+command's lock, design and bench groups for `scd_eco`, the cycle-exact
+comparison, and the early sign-off of the base's placed design. It took 24
+minutes (1,468 s) in a fresh clone on this machine at commit `6eea654`. Other targets:
 
 | target | what it does |
 |---|---|
