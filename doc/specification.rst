@@ -680,6 +680,9 @@ global routing at 18 ps and kept only 9.0 ps at sign-off. Synthesis and
 repair put some flops in LVT or SLVT (304 of 13,690 in ``fast_01``, 267 in the
 base), and a faster flop shortens every hold path that it launches, the scan
 hops among them. Sign-off's hold at FF in shift mode covers those hops.
+A timing ECO on the routed database then pads every end still under 15 ps,
+since detailed routing can take some 7 ps from an end that global routing
+left at its margin.
 
 RTL changes
 ~~~~~~~~~~~
@@ -702,8 +705,9 @@ The speed grade builds in its own source tree and build folder
 design description and flow settings laid over them. The files that ``scd`` and
 ``scd_eco`` build from are not edited, so both keep rebuilding to the same
 databases and the same figures within the record's tolerance. The speed
-grade's pins, pin order and outline are checked against the base's final
-layout by the sign-off's frozen check. The functional ECO is not applied to
+grade's floorplan places every signal pin where the base's final layout has
+it, and the sign-off's frozen check compares its pins, pin order and outline
+with that layout. The functional ECO is not applied to
 the speed grade, so it has the base's register map without the scaling
 registers. Its a-priori registers still keep the 300 ps of setup slack that
 the ECO insertion point needs, which the project's own check measures.
