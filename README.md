@@ -101,7 +101,7 @@ design and bench groups. Last come the ECO stage on the base layout with the
 equivalence proof of its netlist against the patched RTL, its grid check, the
 command's lock, design and bench groups for `scd_eco`, the cycle-exact
 comparison, and the early sign-off of the base's placed design. It took 24
-minutes (1,468 s) in a fresh clone on this machine at commit `6eea654`. Other targets:
+minutes (1,468 s) in a fresh clone on this machine at commit `8ab496a`. Other targets:
 
 | target | what it does |
 |---|---|
