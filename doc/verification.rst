@@ -164,3 +164,19 @@ The ECO layout has its own checks, run by ``make checks-eco``:
 ``check-equiv-eco`` (the ECO netlist proved equal to the patched RTL),
 ``check-census-eco`` and ``check-power-grid-eco`` (the grid equal to the
 base's, with ``check-power-grid-eco-fails`` on a copy that lacks one strap).
+
+Speed grade
+-----------
+
+``scd_fast`` has the base's RTL and is judged by the same locked testbench,
+run with ``clk_core`` at 769 ps. In the whole sign-off of ``fast_05`` the
+command's 12 runs passed at 0.769 ns, with the same coverage (99.8% of lines,
+99.5% of branches) and mutant scores (96.7%, 90% in control logic) as the
+base. The workload gives 7.8023 Gb/s against the speed grade's goal of
+7.8 Gb/s, and the turnaround stays at 266 cycles.
+
+``make fast-checks`` runs the base's own checks on the speed grade's layout in
+its own tree: the flow and floorplan checks, scan shift, the four-state reset
+check, clock skew and port registers, the ECO-point slack, the equivalence
+proof of its final netlist, the census and every check's bad case. They all
+passed on ``fast_05``.
