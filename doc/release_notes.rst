@@ -1,5 +1,57 @@
-Sausalito-SCD release 1.0
-=========================
+Sausalito-SCD release notes
+===========================
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``731b043``, signed off by ``make release`` in a
+clean clone (run ``release_02``): the sign-off command gave SIGNOFF PASS with
+its release bars on ``scd``, ``scd_eco`` and ``scd_fast``, and every own
+script passed on the three layouts.
+
+What is new
+~~~~~~~~~~~
+
+- ``scd_fast``, the speed grade: the base decoder closed with ``clk_core`` at
+  769 ps (1.3 GHz) at SS, so six engines do 7.80 Gb/s of trellis work for a
+  2.6 Gb/s channel. It has the base's RTL, register map, pins, pin order,
+  outline and macros, and drops into the base's place in the SoC. Its setup
+  slack is +48.2 ps at SS and its hold +14.2 ps at FF.
+- The speed grade has its own constraints (the base's with the core period,
+  the ``rst_core_n`` bound and both crossing bounds at 769 ps, and the SRAM
+  check times lengthened by 10%), its own flow settings (hold padded to 23 ps
+  on the global routes) and its own source tree and build folder. Its pins are
+  placed from the base's final layout, and a timing ECO on its routed database
+  pads the last hold ends to 15 ps.
+- ``make views`` also writes the views of ``scd_fast``, and ``make signoff``
+  and ``make release`` build and sign off the three levels. CI lays out the
+  base and the speed grade side by side.
+- The whole-block picture is drawn without the supply straps, with each macro
+  labelled by its size, and the power grid has a picture of its own.
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+No RTL, testbench, constraint, flow script or setting of ``scd`` or
+``scd_eco`` changed, and both rebuilt to the figures of release 1.0. The
+functional ECO is not applied to the speed grade, so ``scd_fast`` has no
+``CTRL.SCALE`` and its ``ID`` reads revision 1.
+
+Known limits of the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Its setup margin rests on one placement. A run that differed only in its
+  pins ended 25 ps lower by the layout tool.
+- 10.9% of its cells are SLVT (7.0% in the base), and it draws 157.2 mW in the
+  workload at TT against 149.4 mW. Power and IR drop are estimates, since the
+  SRAM views are typical only, and the IR budget takes the macro power that
+  the requirements give, not scaled to the faster clock.
+- Its ``rtl`` comparison rests 1,248 compare points on random cycles. The
+  equivalence proof of its final netlist covers them.
+- The limits of release 1.0 hold for it as well.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit ``c10ef6b``, signed off by ``make release`` in a
 clean clone (run ``release_01``): the sign-off command gave SIGNOFF PASS
@@ -7,7 +59,7 @@ with its release bars on both revisions, and every own script passed on both
 layouts.
 
 What ships
-----------
+~~~~~~~~~~
 
 - ``scd``, the base revision: RTL in ``rtl/``, layout ``route_04``.
 - ``scd_eco``, the ECO revision: the base with the LDPC a-priori value scaled
@@ -26,7 +78,7 @@ tell the revisions apart, and writes ``CTRL`` with bit 1 set to turn the
 scaling on (0x3 when it also re-arms).
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - DRC was sampled on a fifth of the die's windows.
 - The SRAMs are black boxes in the GDS and in LVS.

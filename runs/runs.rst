@@ -147,10 +147,21 @@ fill and taps, and utilization counts cells, taps and macros over the core.
      - 0
      - 62,757 synthesized, 11,056 um2, 60.4%, 10.9% SLVT
 
+   * - ``release_02``
+     - ``d50c5c9``, and the ECO patch
+     - ``make release`` on the three levels
+     - +30.0 / +30.0 / +48.2 (sign-off)
+     - 0
+     - +11.2 / +11.2 / +14.2 (sign-off)
+     - 0
+     - 0
+     - ``scd`` / ``scd_eco`` / ``scd_fast``
+
 Records: ``place_01.rst``, ``route_01.rst``, ``route_02.rst``,
 ``signoff_route_02.rst``, ``route_03.rst``, ``signoff_route_03.rst`` (the whole sign-off
 that passed), ``route_04.rst`` (hold margin at FF), ``signoff_route_04.rst``
 (``make signoff`` from a clean checkout), ``eco_01.rst`` (the functional ECO), ``signoff_release_01.rst`` (release 1.0,
 both revisions; ``scd`` / ``scd_eco`` in its row), ``record_01.rst`` (the
 recorded figures of ``scd`` from the released layout), ``fast.rst`` (the speed
-grade ``scd_fast``, runs ``fast_01`` to ``fast_05``).
+grade ``scd_fast``, runs ``fast_01`` to ``fast_05``), ``signoff_release_02.rst``
+(release 1.1, the three levels).

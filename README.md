@@ -16,7 +16,7 @@ is the base decoder closed with `clk_core` at 1.3 GHz (769 ps), so six engines
 do 7.8 Gb/s of trellis work. It has the base's RTL, pins, outline and macros,
 and its own constraints, flow settings and layout.
 
-**Status: release 1.0, signed off.** `make release` in a clean clone (built at commit `e96084c`, at `c10ef6b` when it ran, with no flow input changed; run `release_01`, 56 minutes) gave SIGNOFF PASS under the release bars on both `scd` and `scd_eco`, and every own script passed on both layouts. Excerpts are in `runs/signoff_release_01.rst`, and the figures in `runs/signoff.csv`.
+**Status: release 1.1, signed off.** `make release` in a clean clone at commit `731b043` (run `release_02`, 101 minutes) gave SIGNOFF PASS under the release bars on `scd`, `scd_eco` and the speed grade `scd_fast`, and every own script passed on the three layouts. The recorded figures of `scd` and `scd_eco` are those of release 1.0. Excerpts are in `runs/signoff_release_02.rst`, and the figures in `runs/signoff.csv`. Release 1.0 was `c10ef6b` (run `release_01`).
 
 RTL freeze: commit `d50c5c9`. The one RTL change since then is outside
 synthesis (the assertions' arming, commit `a047c60`). The ECO's RTL change is
@@ -27,7 +27,10 @@ the patch `eco/rtl.patch`.
 Figures come from the release run `release_01` (`make release` in a clean
 clone, at commit `c10ef6b`), judged by the sign-off command unless the
 source says otherwise. The base layout is that of `route_04` and the ECO
-layout that of `eco_01`.
+layout that of `eco_01`; `release_02` rebuilt both and gave the same recorded
+figures. The `scd_fast` column comes from the whole sign-off of its layout
+`fast_05` (`runs/fast.rst`), which `release_02` rebuilt with the same
+recorded figures, and the own checks named.
 
 | target | limit | `scd` | `scd_eco` | `scd_fast` | source |
 |---|---|---|---|---|---|
