@@ -139,7 +139,7 @@ eco-bench: $(ECO_BENCH_DIR)/eco/bench
 	@[ ! -f $(ECO_BENCH_DIR)/failed ] || { echo "failed: $$(cat $(ECO_BENCH_DIR)/failed | tr '\n' ' ')"; exit 1; }
 
 eco-bench-four-state: $(ECO_DESIGN)
-	@[ -n "$(value SIMULATE_FOUR_STATE)" ] || { echo "no four-state simulator is configured"; exit 1; }
+	$(four_state_required)
 	@mkdir -p $(ECO_BENCH_DIR)/four_state
 	@rm -f $(ECO_BENCH_DIR)/four_state/failed
 	@printf '%s\n' $(BENCH_MODELS) $(ECO_RTL) $(ECO_BENCH_FILES) > $(ECO_BENCH_DIR)/four_state/files.f

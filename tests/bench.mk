@@ -51,10 +51,16 @@ bench: $(BENCH_DIR)/verilator/bench
 	  $(call bench_verdict,$(BENCH_DIR)/$(run).log,$(run));)
 	@[ ! -f $(BENCH_DIR)/failed ] || { echo "failed: $$(cat $(BENCH_DIR)/failed | tr '\n' ' ')"; exit 1; }
 
+# Stop a four-state target when no four-state simulator is configured
+#
+# The setting is tested in make. Its text holds $(1) to $(3), which a shell
+# test would run as commands.
+four_state_required = $(if $(strip $(value SIMULATE_FOUR_STATE)),,$(error no four-state simulator is configured))
+
 # Four-state runs. SIMULATE_FOUR_STATE comes from the tool settings and is
 # called with the file list, the top and the plusargs.
 bench-four-state:
-	@[ -n "$(value SIMULATE_FOUR_STATE)" ] || { echo "no four-state simulator is configured"; exit 1; }
+	$(four_state_required)
 	@mkdir -p $(BENCH_DIR)/four_state
 	@rm -f $(BENCH_DIR)/failed
 	@printf '%s\n' $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/four_state/files.f
@@ -72,7 +78,7 @@ FOUR_STATE_CASE := tests/cases/output_valid_without_reset.sed
 FOUR_STATE_CASE_DIR := $(BENCH_DIR)/four_state_fails
 
 bench-four-state-fails:
-	@[ -n "$(value SIMULATE_FOUR_STATE)" ] || { echo "no four-state simulator is configured"; exit 1; }
+	$(four_state_required)
 	@rm -rf $(FOUR_STATE_CASE_DIR) && mkdir -p $(FOUR_STATE_CASE_DIR)/rtl
 	@cp $(BENCH_RTL) $(FOUR_STATE_CASE_DIR)/rtl/
 	sed -f $(FOUR_STATE_CASE) rtl/scd_output_reorder.sv > $(FOUR_STATE_CASE_DIR)/rtl/scd_output_reorder.sv
