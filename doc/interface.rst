@@ -31,7 +31,8 @@ port                               dir    width  edge   meaning
 ``reg_wdata``                      in     32     west   write data
 ``reg_ack``                        out    1      west   acknowledge, one ``clk_reg`` cycle
 ``reg_rdata``                      out    32     west   read data, valid with ``reg_ack``
-``clk_core``                       in     1      west   core clock, 833 ps
+``clk_core``                       in     1      west   core clock, 833 ps (769 ps in
+                                                         ``scd_fast`` and ``scd_fast_m1``)
 ``clk_reg``                        in     1      west   register clock, 6.666 ns, asynchronous
 ``rst_core_n``                     in     1      west   core reset, active low
 ``rst_reg_n``                      in     1      west   register-port reset, active low
@@ -44,6 +45,12 @@ port                               dir    width  edge   meaning
 No input has back-pressure. Every data output is zero in every cycle in which
 its valid is low. ``det_ext_valid`` and ``ldpc_ext_valid`` are always equal.
 ``scan_out`` is low while ``scan_mode`` is 0.
+
+In ``scd_fast_m1``, ``det_ext`` carries the two's complement negation of the
+value that ``scd_fast`` gives, lane by lane and in the same cycle. Its
+magnitude is at most XLIM, 31 or less, so the negation cannot overflow, and
+it is zero while ``det_ext_valid`` is low. Every other port of
+``scd_fast_m1`` and every port of ``scd_fast`` is as in ``scd``.
 
 Data lanes
 ----------
@@ -71,6 +78,9 @@ takes up to 80, because the configuration is sent to the core first.
 Register map
 ~~~~~~~~~~~~
 
+``scd_fast`` and ``scd_fast_m1`` have the register map of ``scd``, apart from
+the revision field of ``ID``.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 12 9 61
@@ -82,8 +92,9 @@ Register map
    * - 0x00
      - ``ID``
      - R
-     - ``[31:16]`` 0x5CD0, ``[15:8]`` revision (1 in ``scd``, 2 in
-       ``scd_eco``), ``[7:0]`` ENGINES
+     - ``[31:16]`` 0x5CD0, ``[15:8]`` revision (1 in ``scd`` and
+       ``scd_fast``, 2 in ``scd_eco``, 3 in ``scd_fast_m1``), ``[7:0]``
+       ENGINES
    * - 0x04
      - ``CTRL``
      - W (``scd``), R/W (``scd_eco``)

@@ -711,3 +711,136 @@ with that layout. The functional ECO is not applied to
 the speed grade, so it has the base's register map without the scaling
 registers. Its a-priori registers still keep the 300 ps of setup slack that
 the ECO insertion point needs, which the project's own check measures.
+
+Spare cells and a metal-only ECO
+--------------------------------
+
+From release 1.2 on, the speed grade ``scd_fast`` is the revision for the next
+tape-out. It keeps spare cells in its base layers for late changes, and takes
+one metal-only ECO on its routed database, the level ``scd_fast_m1``. The
+speed grade is closed again with the spare cells, under its unchanged limits,
+and ``scd`` and ``scd_eco`` are not touched.
+
+Spare groups
+~~~~~~~~~~~~
+
+A spare group is a compact cluster of unconnected cells with one tie cell.
+Every input of the group, the flop's clock, scan and data pins included, is
+tied low through that cell, and every output is left open. The logic cells are
+LVT, because a late change on a port path must close at 769 ps, and the flop
+has the Vt of the block's own flops. The kit has no mux cell, so the 2:1 mux
+is an AO22 whose select is inverted by the group's inverter.
+
+==========  ==================  =====  ===============================================
+kind        cell                count  use
+==========  ==================  =====  ===============================================
+tie         TIELOx1             1      ties the group's inputs, not a spare
+inv         INVx2               1      inversion, mux select
+buf         BUFx2               1      drive, hold delay
+nand2       NAND2xp5            1      carries and decodes
+nor2        NOR2xp33            1      carries and decodes
+and2        AND2x2              1      gating
+or2         OR2x2               1      merging a new term into a data input
+xor2        XOR2xp5             2      sums, sign changes
+xnor2       XNOR2xp5            2      sums, sign changes
+aoi21       AOI21xp5            1      and-or terms
+oai21       OAI21xp5            1      or-and terms
+ao22        AO22x1              1      2:1 mux
+flop        SDFHx1              1      a new register, with a scan input
+==========  ==================  =====  ===============================================
+
+A group holds 14 spare cells and its tie cell. The groups go where late
+changes fall: the port registers along the north edge (detector lanes) and
+the south edge (LDPC lanes), the soft-output unit, and the register port.
+
+========================================  ======  ======================================
+place                                     groups  found by
+========================================  ======  ======================================
+each engine slot, north port registers    4       registers on ``det_*`` ports
+each engine slot, south port registers    4       registers on ``ldpc_*`` ports
+each engine slot, soft output             2       cells of the soft-output and output
+                                                  reorder units
+shared region, register port              6       cells of the register port
+shared region, elsewhere                  6       spread over the rest of the west end
+total                                     72      1,080 cells
+========================================  ======  ======================================
+
+The 1,080 cells are about 1.3% of the speed grade's 80,000 cells. The groups
+along an edge are spread evenly over the x span of the slot's port registers,
+so that every port register has a group of each kind within 25 um. At SS,
+25 um of M2 or M3 adds under 10 ps to a gate's delay, so a port change pays
+mainly for its gates.
+
+The groups are inserted at placement, after the timing-driven global
+placement and the scan stitching, on free row sites clear of macros, taps and
+pin room. They are then fixed, and the detailed placement moves the other cells
+around them. The logic cells and tie cells are marked so that no repair resizes,
+buffers or removes them. The spare flops are left unmarked, because the clock
+tree builder stops on a marked flop. They are in no scan chain and on no clock
+net. The equivalence checks and the structure check see the spare cells as
+unconnected cells, and the project's census counts them by kind and by region
+and measures the reach from every port register to the nearest group.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+``scd_fast_m1`` fixes an integration fault of the new SoC. Its detector takes
+the a-priori value with the opposite sign to the LLR that it gives. In
+``scd_fast_m1``, ``det_ext`` carries the two's complement negation of the
+value that ``scd_fast`` gives, lane by lane and in the same cycle, and stays
+zero while ``det_ext_valid`` is low. XLIM keeps the extrinsic at 31 or less in
+magnitude, so the negation cannot overflow. The revision field of ``ID``
+becomes 3. Every other port, register and cycle is that of ``scd_fast``.
+
+The negation follows the ``det_ext`` output registers, so that the registers
+of the patched RTL and of the layout match. With ``x`` the registered lane
+value, bit 0 passes unchanged and bit ``i`` is ``x[i]`` XOR the OR of the bits
+below it. Both polarities of ``x`` are at hand, at the register's inverting
+output and after the inverter that follows it, so the OR chain alternates
+NAND2 and NOR2 and each sum is an XOR2 or XNOR2. A lane takes two NAND2, two
+NOR2, three XOR2 and two XNOR2, nine cells from the two north groups nearest to
+its output registers, and the six lanes take 54. The revision bit ``ID[9]``
+is ORed into the data input of the register-port answer register from a net
+that is high in a completed local read of ``ID``. Where the netlist has no
+such net, the term is built from spare gates of the register-port groups.
+
+The change is a script on the speed grade's final database. It connects spare
+cells and existing tie cells only, and every unused input of a used spare
+stays tied. Wires of the changed nets are removed and routed again on M1 to
+M7. No cell is added, moved or resized, fill included, and the pins, outline
+and clock tree are kept. The patched RTL and bench are patches applied to a
+copy of the sources, as in the functional ECO.
+
+The changed paths have this budget at 769 ps:
+
+==========================================  ==========================================
+path                                        budget
+==========================================  ==========================================
+``det_ext`` register to pin, SS             197 ps of setup slack in release 1.1
+                                            (``fast_05``), so the negation may take up
+                                            150 ps with its wires and leave 47 ps
+``det_ext`` register to pin, FF             hold grows with the added gates
+answer register ``ID[9]``, ``clk_reg``       6.666 ns period, more than 2.5 ns of slack
+==========================================  ==========================================
+
+Checks
+~~~~~~
+
+The level is checked like the functional ECO, against the speed grade's
+limits at 769 ps, whose copy is the specification's limits of
+``scd_fast_m1``:
+
+* The final netlist is proved equal to the patched RTL, by the sign-off
+  command's equivalence checks and the project's own equivalence check.
+* Every testbench run of the speed grade is traced on both simulators, for
+  the speed grade's RTL and the patched RTL, and compared cycle by cycle.
+  Every port must be equal, except ``det_ext``, which must be the negation,
+  and the revision field of an ``ID`` read.
+* The sign-off's frozen check keeps the base layers (cells and fill in the
+  same places), pins, pin order, outline and clock tree against the speed
+  grade's final layout. The level's own goals hold cells added and cells
+  moved at 0.
+* The project's census lists the spare cells used, by kind and by region,
+  and checks that every unused spare is still tied and open.
+* Setup at SS and hold of at least 10 ps at FF in both modes, as for the
+  speed grade.
