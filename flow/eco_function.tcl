@@ -217,7 +217,8 @@ set eco_hold_margin 11
 repair_design
 repair_timing -setup
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+set hold_repair_margin $eco_hold_margin
+source tools/repair_hold_missed.tcl
 set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 check_placement
@@ -262,7 +263,8 @@ report_worst_slack -min -digits 1
 set pins_before_hold [net_pins]
 global_route -start_incremental
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+set hold_repair_margin $eco_hold_margin
+source tools/repair_hold_missed.tcl
 set_dont_use [get_lib_cells $hold_delay_cells]
 lock_base LOCKED
 detailed_placement
