@@ -17,23 +17,23 @@ ci-function:
 	signoff run signoff/scd.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/function
 	$(MAKE) bench-four-state bench-four-state-fails
 
-# Flow at full size through detailed routing, its own checks, and the
-# equivalence of the final netlist with the RTL
+# Flow at full size through detailed routing and fill, its own checks, and
+# the equivalence of the final netlist with the RTL
 ci-flow:
 	$(MAKE) route
-	$(MAKE) check-flow check-flow-fails check-floorplan check-floorplan-fails
+	$(MAKE) check-floorplan check-floorplan-fails
 	$(MAKE) final
-	$(MAKE) check-equiv-final
+	$(MAKE) check-flow check-flow-fails check-equiv-final
 
 # The speed grade through detailed routing, its checks, its early sign-off on
 # the placed design, the proof of its final netlist, and the sign-off
 # command's lock, design and testbench groups
 ci-fast:
 	$(MAKE) fast-route
-	$(FAST_MAKE) check-flow check-flow-fails check-floorplan check-floorplan-fails
+	$(FAST_MAKE) check-floorplan check-floorplan-fails
 	signoff run signoff/scd_fast.toml --early $(FAST_FLOW)/3_place.def --out $(CI_DIR)/fast_early
 	$(MAKE) fast-final
-	$(FAST_MAKE) check-equiv-final
+	$(FAST_MAKE) check-flow check-flow-fails check-equiv-final
 	signoff run signoff/scd_fast.toml --only lock,design,bench -j 4 --out $(CI_DIR)/fast_function
 
 # The ECO revision on the base layout just routed: its layout through

@@ -24,7 +24,7 @@ FINAL_DEF := $(FLOW_DIR)/final/scd.def
 FINAL_GDS := $(FLOW_DIR)/final/scd.gds
 LAYOUT_COMMON := $(FLOW_COMMON) flow/read_corners.tcl flow/read_modes.tcl flow/clock_report.tcl
 
-.PHONY: synth floorplan grid place cts groute route final eco pictures check-flow check-flow-fails route-picture check-floorplan check-floorplan-fails flow-picture flow-early flow-clean FORCE
+.PHONY: synth floorplan grid place cts groute route final eco pictures layout-pictures check-flow check-flow-fails route-picture check-floorplan check-floorplan-fails flow-picture flow-early flow-clean FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DEF)
@@ -114,16 +114,38 @@ flow-picture: $(PLACED_DEF)
 	    openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	cp $(FLOW_DIR)/placed.png runs/scd_placed.png
 
-# Fail on what the routed design must not have, unless signoff/pending lists it
-check-flow: $(ROUTED_DEF)
-	python3 scripts/check_flow.py
+# Shipped database of a level
+#
+# The flow check and the pictures read the final database in LEVEL_DIR, with
+# the constraints and settings of the tree that make runs in. A level built on
+# another's layout sets LEVEL_DIR and CHECK_DRC_REPORT on the command line, as
+# absolute paths when make runs in the speed grade's tree. Never set FLOW_DIR
+# for this, because the final stage's rule would then rebuild that database.
+LEVEL_DIR ?= $(FLOW_DIR)
+LEVEL_DEF = $(LEVEL_DIR)/final/scd.def
+CHECK_DRC_REPORT ?= $(FLOW_DIR)/reports/$(if $(filter 5_3_eco,$(ROUTED_STAGE)),eco_drc.rpt,route_drc.rpt)
+CHECK_THREADS ?= 4
 
-# Show that the flow check fails on reports of a bad route
+# Fail on what the shipped database must not have, unless signoff/pending lists it
+check-flow: $(LEVEL_DEF)
+	@rm -rf $(LEVEL_DIR)/flow_check && mkdir -p $(LEVEL_DIR)/flow_check
+	@echo "flow check: reports of $(LEVEL_DIR)/final in $(LEVEL_DIR)/flow_check"
+	FLOW_BUILD=$(LEVEL_DIR) FLOW_THREADS=$(CHECK_THREADS) $(PLACE_AND_ROUTE) flow/flow_reports.tcl \
+	  > $(LEVEL_DIR)/flow_check/reports.log 2>&1 || { tail -20 $(LEVEL_DIR)/flow_check/reports.log; exit 1; }
+	python3 scripts/check_flow.py --reports $(LEVEL_DIR)/flow_check --log $(LEVEL_DIR)/flow_check/reports.log \
+	  --drc $(CHECK_DRC_REPORT)
+
+# Show that the flow check fails on reports of a bad route, the router's
+# violations among them
+BAD_ROUTE := tests/cases/flow_bad_route
 check-flow-fails:
-	@if python3 scripts/check_flow.py --reports tests/cases/flow_bad_route --log tests/cases/flow_bad_route/route.log \
-	    --pending tests/cases/flow_bad_route/pending; then \
-	    echo "check_flow passed a bad route"; exit 1; \
-	else echo "check_flow failed a bad route as it must"; fi
+	@mkdir -p $(FLOW_DIR)
+	@if python3 scripts/check_flow.py --reports $(BAD_ROUTE) --log $(BAD_ROUTE)/reports.log \
+	    --drc $(BAD_ROUTE)/route_drc.rpt --pending $(BAD_ROUTE)/pending > $(FLOW_DIR)/check_flow_fails.log; then \
+	    cat $(FLOW_DIR)/check_flow_fails.log; echo "check_flow passed a bad route"; exit 1; \
+	elif ! grep -q '^FAIL router_drc: 3 faults' $(FLOW_DIR)/check_flow_fails.log; then \
+	    cat $(FLOW_DIR)/check_flow_fails.log; echo "check_flow missed the router's violations"; exit 1; \
+	else cat $(FLOW_DIR)/check_flow_fails.log; echo "check_flow failed a bad route as it must"; fi
 
 route-picture: $(ROUTED_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTED_DEF) PICTURE_PNG=$(FLOW_DIR)/routed.png PICTURE_RESOLUTION=1.3 \
@@ -143,22 +165,29 @@ check-floorplan-fails: $(PLACED_DEF)
 	    echo "check_floorplan passed wrong targets"; exit 1; \
 	else echo "check_floorplan failed wrong targets as it must"; fi
 
-# Pictures of the routed layout for runs/: the whole block, engine slot 2, the
-# power grid and the congestion of the global route, in 64 colours to keep them
-# small. The whole block is a picture of the cells blended with one of the
-# routing at 40%, so that the cells show through the wires. Slot 2 starts after
-# the core margin, the 35.1 um west end and two slots of 93.51 um.
-PICTURE_DIR := $(FLOW_DIR)/pictures
-pictures: $(FINAL_DEF)
+# Pictures of the shipped layout for runs/: the whole block, engine slot 2 and
+# the power grid from the final DEF in LEVEL_DIR, and the congestion of the
+# global route. They are drawn in 64 colours to keep them small. The whole
+# block is a picture of the cells blended with one of the routing at 40%, so
+# that the cells show through the wires, and fill is hidden. Slot 2 starts
+# after the core margin, the 35.1 um west end and two slots of 93.51 um.
+PICTURE_DIR = $(LEVEL_DIR)/pictures
+PICTURE_NAME ?= scd
+
+layout-pictures: $(LEVEL_DEF)
 	@mkdir -p $(PICTURE_DIR)
-	QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(PICTURE_DIR) PICTURE_ROUTED_DEF=$(FLOW_DIR)/5_2_route.def \
+	@echo "pictures: drawing $(LEVEL_DEF)"
+	QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(PICTURE_DIR) PICTURE_ROUTED_DEF=$(LEVEL_DEF) \
 	  PICTURE_SLOT_LEFT=224.28 PICTURE_SLOT_RIGHT=317.79 \
-	  openroad -exit -no_init flow/pictures.tcl > $(PICTURE_DIR)/pictures.log 2>&1
-	QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(PICTURE_DIR) PICTURE_DEF=$(GROUTE_DEF) \
-	  openroad -exit -no_init -threads 4 flow/congestion_picture.tcl > $(PICTURE_DIR)/congestion.log 2>&1
+	  openroad -exit -no_init -threads 4 flow/pictures.tcl > $(PICTURE_DIR)/pictures.log 2>&1 || { tail -20 $(PICTURE_DIR)/pictures.log; exit 1; }
 	convert $(PICTURE_DIR)/full_cells.png $(PICTURE_DIR)/full_routing.png \
 	  -compose blend -define compose:args=40 -composite \
-	  -compose over -draw "$$(cat $(PICTURE_DIR)/macro_labels.mvg)" +dither -colors 64 PNG8:runs/scd_routed_full.png
+	  -compose over -draw "$$(cat $(PICTURE_DIR)/macro_labels.mvg)" +dither -colors 64 PNG8:runs/$(PICTURE_NAME)_routed_full.png
+	@ls -l runs/$(PICTURE_NAME)_routed_full.png
+
+pictures: layout-pictures $(GROUTE_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(PICTURE_DIR) PICTURE_DEF=$(GROUTE_DEF) \
+	  openroad -exit -no_init -threads 4 flow/congestion_picture.tcl > $(PICTURE_DIR)/congestion.log 2>&1
 	@for picture in scd_slot_2 scd_congestion scd_grid; do \
 	  convert $(PICTURE_DIR)/$$picture.png -colors 64 PNG8:runs/$$picture.png; done
 	@ls -l runs/*.png

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Flow check of the routed design."""
+"""Flow check of a level's final database."""
 
 import argparse
 import os
@@ -66,10 +66,21 @@ def read_summary(path):
     values = {}
     with open(path) as summary:
         for line in summary:
-            words = line.split()
-            if len(words) == 2:
-                values[words[0]] = int(words[1])
+            match = re.fullmatch(r"(\w+) (\d+)", line.strip())
+            if not match:
+                raise ValueError(f"unparsed line '{line.strip()}' in {path}")
+            values[match.group(1)] = int(match.group(2))
     return values
+
+
+def router_violations(path):
+    """Violations in the router's DRC report, which is empty when clean."""
+    with open(path) as report:
+        text = report.read()
+    count = len(re.findall(r"^violation type", text, re.MULTILINE))
+    if text.strip() and not count:
+        raise ValueError(f"no violation read from the text of {path}")
+    return count
 
 
 def worst_slacks(path):
@@ -78,22 +89,28 @@ def worst_slacks(path):
     side = None
     with open(path) as report:
         for line in report:
-            if line.startswith("max_delay"):
+            if re.match(r"max_delay/setup group ", line):
                 side = "max"
-            elif line.startswith("min_delay"):
+                continue
+            if re.match(r"min_delay/hold group ", line):
                 side = "min"
+                continue
+            if not line.strip() or re.fullmatch(r"\s*(Required\s+Actual|Endpoint\s+Delay\s+Delay\s+Slack|-+)\s*", line):
+                continue
             match = re.search(r"(-?\d+\.\d+) \((MET|VIOLATED)\)\s*$", line)
-            if side and match:
-                value = float(match.group(1))
-                if slacks[side] is None or value < slacks[side]:
-                    slacks[side] = value
+            if not side or not match:
+                raise ValueError(f"unparsed line '{line.strip()}' in {path}")
+            value = float(match.group(1))
+            if slacks[side] is None or value < slacks[side]:
+                slacks[side] = value
     return slacks
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--reports", default="build/flow/reports")
-    parser.add_argument("--log", default="build/flow/detailed_route.log")
+    parser.add_argument("--reports", required=True, help="reports of the final database")
+    parser.add_argument("--log", required=True, help="log of the run that wrote them")
+    parser.add_argument("--drc", required=True, help="DRC report of the level's last routing")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--sdc", default="constraints/scd_func.sdc")
     parser.add_argument("--config", default="signoff/scd.toml")
@@ -101,19 +118,25 @@ def main():
     pending = read_pending(args.pending)
     results = {}
 
-    # Read the reports; a missing one fails its check
+    # Read the reports; a missing or unreadable one fails its check
+    print(f"check_flow: reports in {args.reports}, router report {args.drc}")
     try:
-        summary = read_summary(os.path.join(args.reports, "route_summary.txt"))
-    except OSError as error:
+        summary = read_summary(os.path.join(args.reports, "summary.txt"))
+    except (OSError, ValueError) as error:
         summary = {}
         print(f"check_flow: no summary ({error})")
     try:
-        with open(os.path.join(args.reports, "route_check_setup.txt")) as report:
+        with open(os.path.join(args.reports, "check_setup.txt")) as report:
             setup_text = report.read()
         bounded = max_delay_ports(args.sdc)
         unread = unread_inputs(args.config)
         faults = []
         for heading, names in setup_groups(setup_text):
+            # Fail a warning that names fewer ends than it counts, as none can be excused
+            stated = re.search(r"There (?:are|is) (\d+) ", heading)
+            if stated and int(stated.group(1)) > len(names):
+                faults.append(f"{heading} (only {len(names)} named)")
+                continue
             if "missing set_input_delay" in heading:
                 names = [name for name in names if name not in bounded]
             elif "unconstrained endpoints" in heading:
@@ -129,7 +152,7 @@ def main():
                          if re.search(r"WARNING STA-\d+\].*(not found|matches nothing|no (ports|pins|cells|nets|clocks) match)", line)]
         results["sdc_unmatched"] = (len(unmatched), unmatched[0] if unmatched else "read_sdc")
     except OSError:
-        results["sdc_unmatched"] = (None, "no route log")
+        results["sdc_unmatched"] = (None, "no log")
 
     def count(key):
         return summary.get(key)
@@ -138,19 +161,24 @@ def main():
     supplies = [count("unconnected_supply_pins"), count("power_grid_faults")]
     results["supply"] = (None if None in supplies else sum(supplies), "supply pins and check_power_grid")
     wiring = [count("unrouted_nets"), count("wiring_faults")]
-    results["unrouted"] = (None if None in wiring else sum(wiring), "unrouted nets and check_wiring")
-    results["router_drc"] = (count("router_violations"), "router report")
+    results["unrouted"] = (None if None in wiring else sum(wiring), "unrouted nets and wiring faults")
+    try:
+        results["router_drc"] = (router_violations(args.drc), "router report")
+    except (OSError, ValueError) as error:
+        results["router_drc"] = (None, str(error))
 
     # Slack of every scene
     setup = []
     hold = []
     for scene in SCENES:
-        path = os.path.join(args.reports, f"route_{scene}.txt")
-        if not os.path.exists(path):
+        path = os.path.join(args.reports, f"{scene}.txt")
+        try:
+            slacks = worst_slacks(path)
+        except (OSError, ValueError) as error:
+            print(f"check_flow: {scene} not read ({error})")
             setup.append(None)
             hold.append(None)
             continue
-        slacks = worst_slacks(path)
         setup.append(slacks["max"])
         hold.append(slacks["min"])
     results["setup_slack"] = (None if None in setup else sum(1 for value in setup if value < 0),
