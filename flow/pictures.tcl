@@ -18,9 +18,13 @@ set die_height [expr {[$die dy] / $units}]
 # Signal wires are hidden, so the leaf tree, the macros' pin room and the
 # channel cells stand out. The slot is drawn first because a net type that
 # save_image hides stays hidden in the pictures after it.
+#
+# Fill cells are hidden in every picture. The final DEF has them on every free
+# site, where they would hide the placement density and the pin room.
 set slot_left [expr {$::env(PICTURE_SLOT_LEFT)}]
 set slot_right [expr {$::env(PICTURE_SLOT_RIGHT)}]
-save_image -area [list $slot_left 0 $slot_right $die_height] \
+set hide_fill {{Instances/Physical/Fill cell} false}
+save_image -area [list $slot_left 0 $slot_right $die_height] -display_option $hide_fill \
     -resolution 0.08 -display_option {{Nets/Signal} false} -display_option {{Nets/Power} false} \
     -display_option {{Nets/Ground} false} -display_option {{Nets/Clock} true} $out_dir/scd_slot_2.png
 
@@ -31,11 +35,11 @@ save_image -area [list $slot_left 0 $slot_right $die_height] \
 set margin 4
 set full_area [list -$margin -$margin [expr {$die_width + $margin}] [expr {$die_height + $margin}]]
 set full_resolution 0.25
-save_image -area $full_area -resolution $full_resolution \
+save_image -area $full_area -resolution $full_resolution -display_option $hide_fill \
     -display_option {{Nets/Signal} false} -display_option {{Nets/Clock} false} \
     -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
     -display_option {{Misc/Instances/Names} false} $out_dir/full_cells.png
-save_image -area $full_area -resolution $full_resolution \
+save_image -area $full_area -resolution $full_resolution -display_option $hide_fill \
     -display_option {{Nets/Signal} true} -display_option {{Nets/Clock} true} \
     -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
     -display_option {{Misc/Instances/Names} false} $out_dir/full_routing.png
@@ -68,7 +72,7 @@ close $label_file
 puts "pictures: [llength $labels] macro labels"
 
 # Draw the power grid of the whole block, small
-save_image -area $full_area -resolution 0.5 \
+save_image -area $full_area -resolution 0.5 -display_option $hide_fill \
     -display_option {{Nets/Signal} false} -display_option {{Nets/Clock} false} \
     -display_option {{Nets/Power} true} -display_option {{Nets/Ground} true} \
     -display_option {{Misc/Instances/Names} false} $out_dir/scd_grid.png
