@@ -728,8 +728,10 @@ A spare group is a compact cluster of unconnected cells with one tie cell.
 Every input of the group, the flop's clock, scan and data pins included, is
 tied low through that cell, and every output is left open. The logic cells are
 LVT, because a late change on a port path must close at 769 ps, and the flop
-has the Vt of the block's own flops. The kit has no mux cell, so the 2:1 mux
-is an AO22 whose select is inverted by the group's inverter.
+is the block's own scan flop in RVT. The flow bars the smallest (xp) sizes
+from repair, so the gates are the smallest sizes it allows. The kit has no
+mux cell, so the 2:1 mux is an AO22 whose select is inverted by the group's
+inverter.
 
 ==========  ==================  =====  ===============================================
 kind        cell                count  use
@@ -737,19 +739,19 @@ kind        cell                count  use
 tie         TIELOx1             1      ties the group's inputs, not a spare
 inv         INVx2               1      inversion, mux select
 buf         BUFx2               1      drive, hold delay
-nand2       NAND2xp5            1      carries and decodes
-nor2        NOR2xp33            1      carries and decodes
+nand2       NAND2x1             1      carries and decodes
+nor2        NOR2x1              1      carries and decodes
 and2        AND2x2              1      gating
 or2         OR2x2               1      merging a new term into a data input
-xor2        XOR2xp5             2      sums, sign changes
-xnor2       XNOR2xp5            2      sums, sign changes
-aoi21       AOI21xp5            1      and-or terms
-oai21       OAI21xp5            1      or-and terms
+xor2        XOR2x1              2      sums, sign changes
+xnor2       XNOR2x1             2      sums, sign changes
+aoi21       AOI21x1             1      and-or terms
+oai21       OAI21x1             1      or-and terms
 ao22        AO22x1              1      2:1 mux
 flop        SDFHx1              1      a new register, with a scan input
 ==========  ==================  =====  ===============================================
 
-A group holds 14 spare cells and its tie cell. The groups go where late
+A group holds 14 spare cells and its tie cell, which drives 32 inputs. The groups go where late
 changes fall: the port registers along the north edge (detector lanes) and
 the south edge (LDPC lanes), the soft-output unit, and the register port.
 
@@ -765,11 +767,14 @@ shared region, elsewhere                  6       spread over the rest of the we
 total                                     72      1,080 cells
 ========================================  ======  ======================================
 
-The 1,080 cells are about 1.3% of the speed grade's 80,000 cells. The groups
-along an edge are spread evenly over the x span of the slot's port registers,
-so that every port register has a group of each kind within 25 um. At SS,
-25 um of M2 or M3 adds under 10 ps to a gate's delay, so a port change pays
-mainly for its gates.
+The 1,080 cells are about 1.4% of the speed grade's 75,600 cells (taps
+excluded). A slot's port registers do not stand in rows: most of a lane's
+registers lie near its pins, but some valid and start registers stand in the
+neighbouring slot. The groups of an edge are therefore aimed at the slot's
+port registers farthest first, so that an outlying register gets a group of
+its own, and every port register has a group of each kind within 25 um
+(Manhattan). At SS, 25 um of M2 or M3 adds under 10 ps to a gate's delay, so a
+port change pays mainly for its gates.
 
 The groups are inserted at placement, after the timing-driven global
 placement and the scan stitching, on free row sites clear of macros, taps and
