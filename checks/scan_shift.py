@@ -22,6 +22,7 @@ PLAIN_FLOP = re.compile(r"^DFF")
 SCAN_MUX = re.compile(r"^AO22")
 OUTPUT_GATE = re.compile(r"^AND2")
 SEARCH_DEPTH = 16
+SPARE = re.compile(r"^spare_")
 
 
 def next_element(netlist, net, chain):
@@ -182,7 +183,10 @@ def main():
             failures.append(broken)
 
     on_chains = {name for flops, _, _, _ in chains for name in flops}
-    scan_flops = {name for name, cell in netlist.cells.items() if FLOP.match(cell)}
+    scan_flops = {name for name, cell in netlist.cells.items() if FLOP.match(cell) and not SPARE.match(name)}
+    spare_flops = [name for name, cell in netlist.cells.items() if FLOP.match(cell) and SPARE.match(name)]
+    if spare_flops:
+        print(f"spare flops kept off the chains: {len(spare_flops)}")
     plain_flops = sorted(name for name, cell in netlist.cells.items() if PLAIN_FLOP.match(cell) and name not in on_chains)
     off_chains = sorted(scan_flops - on_chains)
     if off_chains:

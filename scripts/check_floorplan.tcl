@@ -261,6 +261,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     if {[regexp {^(SDFH|DFFASR)} [[$inst getMaster] getName]]} {
         incr scan_flops
         if {![dict exists $chained [$inst getName]]} {

@@ -76,7 +76,7 @@ def main():
         if cell.startswith("fakeram7_"):
             macros[cell] += 1
             continue
-        unit = unit_of.get(name, "shared")
+        unit = "spare" if name.startswith("spare_") else unit_of.get(name, "shared")
         units[unit] += 1
         unit_area[unit] += areas[cell]
         vts[VT_NAMES[cell.rsplit("_", 1)[1]]] += 1
