@@ -9,4 +9,5 @@ include ci.mk
 -include checks/checks.mk
 include eco/eco.mk
 include fast/fast.mk
+include fast_m1/fast_m1.mk
 include signoff.mk
