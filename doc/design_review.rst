@@ -331,3 +331,126 @@ is safe.
        counts. The README gives the measured CI time if it passes 30
        minutes.
      - CI time of the release commit
+
+Review of the spare cells and the metal-only ECO
+------------------------------------------------
+
+The specification's section on spare cells and the metal-only ECO, and the
+matching parts of the interface, were read against the requirements, the
+plan's section on spare cells and the metal-only ECO, its floorplan and
+budgets, and the rest of the specification. The reading worked the negation
+for all 64 codes of a lane (bit 0 unchanged, zero kept, -32 never produced
+under XLIM), the saturation flags, the polarities at the ports of the released
+speed grade, output hold at FF and the room for the groups in the edge rows,
+and found them sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - S1
+     - The carry chain of the first text, four gates deep ahead of the last
+       XOR2, in the listed xp sizes, adds about 200 to 360 ps to a
+       ``det_ext`` port path with 197 ps of slack, and the ECO cannot resize
+       a cell to recover it. The 150 ps allowance was derived nowhere.
+     - serious
+     - The OR of the lower bits is a tree at most three levels deep, the
+       spare logic is SLVT x1, and the budget is derived from the library:
+       three NAND2 or NOR2 and an XNOR2 add 72 ps to one inverter without
+       wires. The negation stays behind the output registers, as the plan
+       places it. The ECO script refuses a layout that misses setup.
+     - the changed paths' slack in the ECO's report and sign-off ``slack`` on
+       ``m1_01``
+   * - S2
+     - A group had one NAND2 and one NOR2 where a lane needs two or three of
+       each, so a lane hops between groups, and 25 um of wire costs an x1
+       gate about 30 ps, not under 10 ps.
+     - moderate
+     - A group has two NAND2 and two NOR2, and the wire cost is stated. The
+       mapping takes the nearest free spares of each lane.
+     - spare census on ``fast_07``, the ECO's report on ``m1_01``
+   * - S3
+     - The table listed xp cells, which the flow bars and the spare script
+       does not use.
+     - moderate
+     - The table lists the x1 SLVT cells that the script places.
+     - spare census (kinds by master) on ``fast_07``
+   * - S4
+     - Groups spread evenly along an edge leave port registers 59 to 69 um
+       from the nearest group, since valid and start registers can stand
+       deep in the slot or in the neighbouring one.
+     - moderate
+     - The groups are aimed at the port registers themselves, farthest
+       first, and 25 um is a bar of the census.
+     - spare census on ``fast_07`` (worst 15.9 um),
+       ``fast-spare-census-fails``
+   * - S5
+     - A spare flop with its clock tied low is an unclocked register pin in
+       ``check_setup``, which the flow check counted as a fault.
+     - moderate
+     - The flow check accepts unclocked pins of ``spare_*`` cells only, and
+       the specification says so.
+     - flow check on ``fast_07`` and ``m1_01``
+   * - S6
+     - Spare flops break full scan, and the text gave no steps for a change
+       that uses one (clock leaf, chain, frozen exception, skew).
+     - moderate
+     - The Test section exempts unused spare flops, and the spare section
+       gives the steps for a used one.
+     - scan shift and floorplan checks on ``fast_07`` (spare flops kept off
+       the chains)
+   * - S7
+     - An ``ID`` decode taken ahead of the reset mask sets ``reg_rdata[9]``
+       in the first cycle after a register-port reset, with ``reg_ack`` low.
+     - minor
+     - The revision term must be the reset-masked net that loads a completed
+       local read of ``ID``. The script proves the new data input by SAT
+       against the patched RTL's netlist, which a premasked decode fails.
+     - the ECO script's proof, sign-off ``equiv`` and the project's
+       equivalence check on ``m1_01``
+   * - S8
+     - Revision 3 sets bit 9, which firmware testing ``revision >= 2`` would
+       take for the scaling revision.
+     - minor
+     - The interface says that the revision is compared for equality and that
+       ``SCALE`` exists in revision 2 alone.
+     - the trace comparison's ``ID`` reads (revision 3 against 1)
+   * - S9
+     - The 197 ps slack came from ``fast_05``, which has no spare cells.
+     - minor
+     - The record gives the slack of the speed grade closed with its spares
+       and of the ECO's changed paths.
+     - sign-off ``slack`` on ``fast_07`` and ``m1_01``
+   * - S10
+     - The text said that new wires run on M1 to M7, while the flow routes
+       signals on M2 to M7.
+     - minor
+     - The text says that the router uses M2 to M7 for signals within the
+       M1 to M7 that the plan allows.
+     - sign-off ``routing`` on ``m1_01``
+   * - S11
+     - The checks were no guide: the sign-off's synthesized netlist must be
+       the patched RTL's, the own checks after routing were missing, and
+       there was no order.
+     - minor
+     - The checks are a list of steps in order, with what each one catches.
+     - ``make m1-checks`` and the whole sign-off of ``m1_01``
+   * - S12
+     - The 1,080 cells counted the tie cells as spares, and the share was
+       taken over 80,000 cells where the speed grade has about 75,600.
+     - minor
+     - The text gives the spares and ties apart and the share from the
+       census of the closed layout.
+     - spare census on ``fast_07`` (1,152 spares, 72 ties, 1.66% of 73,642)
+   * - S13
+     - Tied spares add faults that no test can reach, and the new gates are
+       observable only at the ``det_ext`` pins.
+     - minor
+     - The Test section leaves the spares out of any coverage figure and
+       says the new gates are observed at the pins in a capture cycle.
+     - scan shift check on ``m1_01``

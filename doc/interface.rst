@@ -79,7 +79,9 @@ Register map
 ~~~~~~~~~~~~
 
 ``scd_fast`` and ``scd_fast_m1`` have the register map of ``scd``, apart from
-the revision field of ``ID``.
+the revision field of ``ID``. Firmware must compare the revision for equality:
+``SCALE`` exists in revision 2 alone, and revision 3 has bit 9 set but no
+scaling.
 
 .. list-table::
    :header-rows: 1

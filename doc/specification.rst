@@ -492,6 +492,12 @@ drives both clock pins at 100 MHz. Chains do not mix domains, except one that
 passes from core flops to register-domain flops through a lock-up latch. Clock
 gates are opened by ``scan_en``.
 
+The speed grade's unused spare flops are the exception to full scan (section
+*Spare cells and a metal-only ECO*). Spare cells are tied and untestable
+until an ECO uses them, so a fault coverage figure leaves them out. The gates
+of ``scd_fast_m1`` lie between the ``det_ext`` registers and the pins, and are
+observed at those pins in a capture cycle.
+
 Floorplan and clocking
 ----------------------
 
@@ -727,11 +733,12 @@ Spare groups
 A spare group is a compact cluster of unconnected cells with one tie cell.
 Every input of the group, the flop's clock, scan and data pins included, is
 tied low through that cell, and every output is left open. The logic cells are
-LVT, because a late change on a port path must close at 769 ps, and the flop
+SLVT, because a late change on a port path must close at 769 ps, and the flop
 is the block's own scan flop in RVT. The flow bars the smallest (xp) sizes
 from repair, so the gates are the smallest sizes it allows. The kit has no
 mux cell, so the 2:1 mux is an AO22 whose select is inverted by the group's
-inverter.
+inverter. A group has two NAND2 and two NOR2, because the carry of a negation
+or an address decode takes more of these than of any other kind.
 
 ==========  ==================  =====  ===============================================
 kind        cell                count  use
@@ -739,8 +746,8 @@ kind        cell                count  use
 tie         TIELOx1             1      ties the group's inputs, not a spare
 inv         INVx2               1      inversion, mux select
 buf         BUFx2               1      drive, hold delay
-nand2       NAND2x1             1      carries and decodes
-nor2        NOR2x1              1      carries and decodes
+nand2       NAND2x1             2      carries and decodes
+nor2        NOR2x1              2      carries and decodes
 and2        AND2x2              1      gating
 or2         OR2x2               1      merging a new term into a data input
 xor2        XOR2x1              2      sums, sign changes
@@ -751,7 +758,7 @@ ao22        AO22x1              1      2:1 mux
 flop        SDFHx1              1      a new register, with a scan input
 ==========  ==================  =====  ===============================================
 
-A group holds 14 spare cells and its tie cell, which drives 32 inputs. The groups go where late
+A group holds 16 spare cells and its tie cell, which drives 36 inputs. The groups go where late
 changes fall: the port registers along the north edge (detector lanes) and
 the south edge (LDPC lanes), the soft-output unit, and the register port.
 
@@ -764,27 +771,37 @@ each engine slot, soft output             2       cells of the soft-output and o
                                                   reorder units
 shared region, register port              6       cells of the register port
 shared region, elsewhere                  6       spread over the rest of the west end
-total                                     72      1,080 cells
+total                                     72      1,224 cells
 ========================================  ======  ======================================
 
-The 1,080 cells are about 1.4% of the speed grade's 75,600 cells (taps
-excluded). A slot's port registers do not stand in rows: most of a lane's
-registers lie near its pins, but some valid and start registers stand in the
-neighbouring slot. The groups of an edge are therefore aimed at the slot's
-port registers farthest first, so that an outlying register gets a group of
-its own, and every port register has a group of each kind within 25 um
-(Manhattan). At SS, 25 um of M2 or M3 adds under 10 ps to a gate's delay, so a
-port change pays mainly for its gates.
+The 72 groups hold 1,152 spare cells and 72 tie cells, 1,224 cells or 1.66%
+of the speed grade's 73,642 cells (taps and fill excluded, run ``fast_07``). A
+slot's port registers do not stand in rows: most of a lane's registers lie
+near its pins, but some valid and start registers stand in the neighbouring
+slot. The groups of an edge are therefore aimed at the slot's port registers
+farthest first, so that an outlying register gets a group of its own, and
+every port register has a group of each kind within 25 um (Manhattan). In
+``fast_07`` the worst reach is 15.9 um. A wire of 25 um costs an SLVT x1 gate
+about 30 ps at SS, so the gates of one change must come from the nearest
+groups.
 
 The groups are inserted at placement, after the timing-driven global
 placement and the scan stitching, on free row sites clear of macros, taps and
 pin room. They are then fixed, and the detailed placement moves the other cells
 around them. The logic cells and tie cells are marked so that no repair resizes,
 buffers or removes them. The spare flops are left unmarked, because the clock
-tree builder stops on a marked flop. They are in no scan chain and on no clock
-net. The equivalence checks and the structure check see the spare cells as
-unconnected cells, and the project's census counts them by kind and by region
-and measures the reach from every port register to the nearest group.
+tree builder stops on a marked flop. The equivalence checks and the structure
+check see the spare cells as unconnected cells, and the project's census counts
+them by kind and by region and measures the reach from every port register to
+the nearest group.
+
+An unused spare flop is in no scan chain and on no clock net, so it is the
+only register of the block outside the chains, and its tied clock is the only
+unclocked register pin that the flow check accepts. A change that uses one
+must hang its clock pin on the nearest leaf net of its clock, join it to the
+nearest scan chain between two flops of the same leaf, list it under the
+frozen check's exceptions with its reason, and check the skew and the port
+registers' 35 ps window again.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~
@@ -800,20 +817,35 @@ becomes 3. Every other port, register and cycle is that of ``scd_fast``.
 The negation follows the ``det_ext`` output registers, so that the registers
 of the patched RTL and of the layout match. With ``x`` the registered lane
 value, bit 0 passes unchanged and bit ``i`` is ``x[i]`` XOR the OR of the bits
-below it. Both polarities of ``x`` are at hand, at the register's inverting
-output and after the inverter that follows it, so the OR chain alternates
-NAND2 and NOR2 and each sum is an XOR2 or XNOR2. A lane takes two NAND2, two
-NOR2, three XOR2 and two XNOR2, nine cells from the two north groups nearest to
-its output registers, and the six lanes take 54. The revision bit ``ID[9]``
-is ORed into the data input of the register-port answer register from a net
-that is high in a completed local read of ``ID``. Where the netlist has no
-such net, the term is built from spare gates of the register-port groups.
+below it. The register's inverting output gives ``x`` inverted, and the
+inverter behind it gives ``x``. The OR of the lower bits is therefore a tree of
+NAND2 and NOR2 at most three levels deep (bits 0 and 1 and bits 2 and 3 in
+NAND2, their NOR, then a NAND2 with bit 4), and each sum is an XOR2 or an
+XNOR2, whichever the polarities at hand need. The deepest bit passes four
+spare gates where the speed grade has one inverter. A lane takes three NAND2,
+two NOR2 and five XOR2 or XNOR2 from the north groups nearest to its output
+registers, and the last gate of each bit drives the port's own output buffer.
+The six lanes take 60 spare cells. The inverters that the ECO takes off the
+port buffers stay in place, with their outputs open.
+
+The revision bit ``ID[9]`` is ORed into the data input of the register-port
+answer register with an OR2 spare of the register-port groups. The second input
+is an existing net that is high exactly when the answer register is to load a
+completed local read of ``ID``, reset mask included. The ECO script finds it by
+random simulation of the register port's logic and proves, by a SAT check on
+the patched RTL's synthesized netlist, that the old data input ORed with that
+net is the new data input. A decode taken before the reset mask would set
+``reg_rdata[9]`` in the first cycle after a register-port reset, with
+``reg_ack`` low, so the proof must fail on it.
 
 The change is a script on the speed grade's final database. It connects spare
 cells and existing tie cells only, and every unused input of a used spare
-stays tied. Wires of the changed nets are removed and routed again on M1 to
-M7. No cell is added, moved or resized, fill included, and the pins, outline
-and clock tree are kept. The patched RTL and bench are patches applied to a
+stays tied. The wires of the changed nets are removed and routed again within
+M1 to M7, where the router uses M2 to M7 for signals and reaches the cells'
+pins on M1. No cell is added, moved or resized, fill included, and the pins,
+outline and clock tree are kept. A layout that breaks one of these rules, has
+a router violation, misses setup at SS or keeps less than 10 ps of hold at FF
+is refused by the script. The patched RTL and bench are patches applied to a
 copy of the sources, as in the functional ECO.
 
 The changed paths have this budget at 769 ps:
@@ -821,10 +853,14 @@ The changed paths have this budget at 769 ps:
 ==========================================  ==========================================
 path                                        budget
 ==========================================  ==========================================
-``det_ext`` register to pin, SS             197 ps of setup slack in release 1.1
-                                            (``fast_05``), so the negation may take up
-                                            150 ps with its wires and leave 47 ps
-``det_ext`` register to pin, FF             hold grows with the added gates
+``det_ext`` register to pin, SS             376 ps after uncertainty and spread. The
+                                            speed grade's path takes about 180 ps of
+                                            it. Three SLVT NAND2 and NOR2 and an XNOR2
+                                            add 72 ps to one inverter without wires
+                                            (94 ps in LVT), and the wires between two
+                                            groups about 30 ps, so the ECO leaves
+                                            about 90 ps
+``det_ext`` register to pin, FF             hold only grows with the added gates
 answer register ``ID[9]``, ``clk_reg``       6.666 ns period, more than 2.5 ns of slack
 ==========================================  ==========================================
 
@@ -833,19 +869,29 @@ Checks
 
 The level is checked like the functional ECO, against the speed grade's
 limits at 769 ps, whose copy is the specification's limits of
-``scd_fast_m1``:
+``scd_fast_m1``. Run the steps in this order:
 
-* The final netlist is proved equal to the patched RTL, by the sign-off
-  command's equivalence checks and the project's own equivalence check.
-* Every testbench run of the speed grade is traced on both simulators, for
-  the speed grade's RTL and the patched RTL, and compared cycle by cycle.
-  Every port must be equal, except ``det_ext``, which must be the negation,
-  and the revision field of an ``ID`` read.
-* The sign-off's frozen check keeps the base layers (cells and fill in the
-  same places), pins, pin order, outline and clock tree against the speed
-  grade's final layout. The level's own goals hold cells added and cells
-  moved at 0.
-* The project's census lists the spare cells used, by kind and by region,
-  and checks that every unused spare is still tied and open.
-* Setup at SS and hold of at least 10 ps at FF in both modes, as for the
-  speed grade.
+#. Synthesize the patched RTL with the speed grade's settings. The sign-off
+   command's equivalence check compares the final netlist with this netlist,
+   and fails at ``det_ext`` against the speed grade's.
+#. Map and route the change, and read the script's report of spares used and
+   of the changed paths' slack.
+#. Prove the final netlist equal to the patched RTL, by the sign-off command's
+   equivalence checks and the project's own.
+#. Trace every testbench run of the speed grade on both simulators, for the
+   speed grade's RTL and the patched RTL, and compare them cycle by cycle.
+   Every port must be equal, except ``det_ext``, which must be the negation,
+   and the revision field of an ``ID`` read. A swapped lane or a wrong
+   polarity fails the equivalence proof and this comparison. A spare taken
+   from too far fails timing.
+#. Run the sign-off command. Its frozen check keeps the base layers (cells
+   and fill in the same places), pins, pin order, outline and clock tree
+   against the speed grade's final layout, and the level's own goal holds
+   cells added and cells moved at 0.
+#. Run the project's own checks on the new database: the flow check, scan
+   shift, reset state, clocks, the ECO insertion point's slack, the unit
+   census and the spare census, which lists the spares used by kind and
+   region and checks that every unused spare is still tied and open.
+
+Setup at SS and hold of at least 10 ps at FF in both modes are required, as
+for the speed grade.
