@@ -9,7 +9,7 @@ import sys
 import tempfile
 
 SOURCES = ["rtl", "sim", "tb", "flow", "tools", "scripts", "checks", "tests", "constraints",
-           "signoff", "eco", "fast", "Makefile", "ci.mk", "signoff.mk", "design.json"]
+           "signoff", "eco", "fast", "fast_m1", "Makefile", "ci.mk", "signoff.mk", "design.json"]
 FAST_PERIOD_NS = 0.769
 
 

@@ -8,5 +8,6 @@
 #
 # In fast_01 the worst FF hold end (an edge-store data pin) left global
 # routing at 18 ps, the router kept 11.4 ps and sign-off's extraction 9.0 ps,
-# under the 10 ps margin. Pad every end below 23 ps instead.
+# under the 10 ps margin. The SRAM inputs and the input ports are padded
+# below 23 ps, and the other ends below 16 ps (fast/global_route.patch).
 set hold_margin_route 23

@@ -6,24 +6,27 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Group contents
 #
+# The logic is SLVT, so that a late change on a port path closes at 769 ps.
 # The two-input and AOI/OAI cells are the x1 sizes, because the flow bars
 # every *xp* cell. The mux is the AO22 with the group's inverter on its select.
 # SDF* is barred too, but only to keep scan flops out of synthesis, so the
 # flop is the block's own scan flop.
 set spare_kinds {
-    inv     INVx2_ASAP7_75t_L
-    buf     BUFx2_ASAP7_75t_L
-    nand2   NAND2x1_ASAP7_75t_L
-    nor2    NOR2x1_ASAP7_75t_L
-    and2    AND2x2_ASAP7_75t_L
-    or2     OR2x2_ASAP7_75t_L
-    xor2_0  XOR2x1_ASAP7_75t_L
-    xor2_1  XOR2x1_ASAP7_75t_L
-    xnor2_0 XNOR2x1_ASAP7_75t_L
-    xnor2_1 XNOR2x1_ASAP7_75t_L
-    aoi21   AOI21x1_ASAP7_75t_L
-    oai21   OAI21x1_ASAP7_75t_L
-    mux     AO22x1_ASAP7_75t_L
+    inv     INVx2_ASAP7_75t_SL
+    buf     BUFx2_ASAP7_75t_SL
+    nand2_0 NAND2x1_ASAP7_75t_SL
+    nand2_1 NAND2x1_ASAP7_75t_SL
+    nor2_0  NOR2x1_ASAP7_75t_SL
+    nor2_1  NOR2x1_ASAP7_75t_SL
+    and2    AND2x2_ASAP7_75t_SL
+    or2     OR2x2_ASAP7_75t_SL
+    xor2_0  XOR2x1_ASAP7_75t_SL
+    xor2_1  XOR2x1_ASAP7_75t_SL
+    xnor2_0 XNOR2x1_ASAP7_75t_SL
+    xnor2_1 XNOR2x1_ASAP7_75t_SL
+    aoi21   AOI21x1_ASAP7_75t_SL
+    oai21   OAI21x1_ASAP7_75t_SL
+    mux     AO22x1_ASAP7_75t_SL
     flop    SDFHx1_ASAP7_75t_R
 }
 set spare_tie TIELOx1_ASAP7_75t_L

@@ -141,6 +141,9 @@ def main():
                 names = [name for name in names if name not in bounded]
             elif "unconstrained endpoints" in heading:
                 names = [name for name in names if name not in unread]
+            elif "unclocked" in heading:
+                # Spare flops have their clock tied low until an ECO uses them
+                names = [name for name in names if not name.startswith("spare_")]
             if names:
                 faults.append(f"{heading} ({', '.join(names[:4])})")
         results["unconstrained"] = (len(faults), faults[0] if faults else "check_setup")
