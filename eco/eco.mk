@@ -61,7 +61,7 @@ $(ECO_FLOW)/patch.tcl: $(KEY_DIR)/eco_patch.key
 
 # Carry the patch into the database, route it and fill
 $(KEY_DIR)/eco_layout.key: $(ECO_FLOW)/patch.tcl FORCE
-	$(call content_key,$@,$(ECO_FLOW)/patch.tcl $(FLOW_DIR)/final/scd.def $(LAYOUT_COMMON) flow/eco_function.tcl tools/repair_hold_missed.tcl)
+	$(call content_key,$@,$(ECO_FLOW)/patch.tcl $(FLOW_DIR)/final/scd.def $(LAYOUT_COMMON) flow/eco_function.tcl tools/repair_hold_missed.tcl tools/wiring_faults.tcl)
 
 $(ECO_FINAL_DEF): $(KEY_DIR)/eco_layout.key
 	FLOW_BUILD=$(ECO_FLOW) $(PLACE_AND_ROUTE) flow/eco_function.tcl > $(ECO_FLOW)/eco.log 2>&1 || { tail -20 $(ECO_FLOW)/eco.log; exit 1; }

@@ -23,7 +23,8 @@ set summary [open $reports/route_summary.txt w]
 set report [open $reports/route_drc.rpt]
 puts $summary "router_violations [regexp -all -line {^violation type} [read $report]]"
 close $report
-puts $summary "wiring_faults [check_wiring]"
+source tools/wiring_faults.tcl
+puts $summary "wiring_faults $wiring_faults"
 
 # Count placement faults
 set placement_faults [catch {check_placement} message]

@@ -294,7 +294,8 @@ puts $summary "nets_routed_again $touched"
 set report [open $reports/eco_hold_drc.rpt]
 puts $summary "router_violations [regexp -all -line {^violation type} [read $report]]"
 close $report
-puts $summary "wiring_faults [check_wiring]"
+source tools/wiring_faults.tcl
+puts $summary "wiring_faults $wiring_faults"
 close $summary
 
 # Fill and save

@@ -64,7 +64,7 @@ $(KEY_DIR)/groute.key: $(CTS_DEF) FORCE
 	$(call content_key,$@,$(CTS_DEF) $(LAYOUT_COMMON) flow/global_route.tcl tools/repair_design.tcl tools/repair_hold.tcl)
 
 $(KEY_DIR)/route.key: $(GROUTE_DEF) FORCE
-	$(call content_key,$@,$(GROUTE_DEF) $(LAYOUT_COMMON) flow/detailed_route.tcl)
+	$(call content_key,$@,$(GROUTE_DEF) $(LAYOUT_COMMON) flow/detailed_route.tcl tools/wiring_faults.tcl)
 
 $(KEY_DIR)/eco.key: $(ROUTED_DEF) FORCE
 	$(call content_key,$@,$(ROUTED_DEF) $(LAYOUT_COMMON) flow/eco.tcl)
