@@ -116,6 +116,80 @@ of the mean and a clock slew of 27.6 ps. It draws 157.2 mW in the workload at
 TT with 0.59% of static IR drop, and 10.9% of its cells are SLVT. The run
 record ``fast.rst`` in ``runs/`` gives the runs that led to it.
 
+Register comparison of the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``rtl`` comparison of ``scd_fast`` (run ``fast_05``, and ``release_02``
+with the same points) rests 1,248 of its 44,349 compare points on random
+cycles, against 303 in the base. Both used the base's ``[[retimed]]`` entry,
+every register of engine 0's lane control. The base's points appear again.
+They are 290 registers and 8 edge-store inputs left unpaired behind that
+entry, and the seed-use flags of the pass state (5 in the base, 6 here). The
+other 944 points are registers of every engine whose next state the
+comparison leaves undecided, and none of them is undecided in the base.
+
+=================================  ============  ============  ==============
+registers in every engine          ``scd_fast``  ``scd``       logic levels,
+                                                               base to fast
+=================================  ============  ============  ==============
+``u_forward_recursion.metrics``    395 of 768    0             20 to 14
+``u_backward_recursion.metrics``   471 of 768    0             19 to 16
+``u_soft_output.ldpc_ext``         36 of 36      0             24 to 15
+``u_soft_output.det_ext``          36 of 36      0             25 to 15
+``u_soft_output.saturated``        6 of 6        0             24 to 14
+=================================  ============  ============  ==============
+
+Synthesis moved none of these registers. Both synthesis netlists hold the
+same 13,689 registers under the same names and polarity, and the register
+record that synthesis writes with its stages is the same file for both
+(13,689 registers kept and 256 removed as unused). At 769 ps synthesis
+rebuilt the add-compare-select of both recursions and the extrinsic and
+saturation logic of the soft-output unit with fewer logic levels. The levels
+are the deepest cone of each group, counted in the two synthesis netlists.
+With the whole lane control listed, the comparison cannot settle this
+rebuilt logic within its solver limit.
+
+What the comparison cannot pair is far smaller than the entry. Run without
+any entry, the comparison fails on nine registers of engine 0's delay line, which
+differ from the RTL from matching start states although the random runs from
+reset and the equivalence check find them equal. Listing exactly those nine
+lets the comparison pair everything else and prove the metrics, while
+leaving out the three ``stage_valid`` bits fails. The runs below are
+``rtl``-only runs on the layout of ``fast_05``:
+
+=======================================  =======  ===========================
+``[[retimed]]`` registers                result   points on random cycles
+=======================================  =======  ===========================
+all of engine 0's lane control           pass     1,248 of 44,349
+none                                     fail     9 registers differ, 1
+                                                  netlist register unpaired
+the nine registers of engine 0's line    pass     4 of 45,042
+the six decoded pulses of the nine       fail     197 registers and 5
+                                                  edge-store inputs differ
+lane control and the undecided groups    pass     1,282 of 44,997
+=======================================  =======  ===========================
+
+The nine registers are ``apply_arm``, ``apply_config``, ``apply_flush``,
+``apply_push``, ``own_clear``, ``own_read`` and ``stage_valid[2]``,
+``stage_valid[3]`` and ``stage_valid[5]`` of
+``g_engine[0].u_engine.u_lane_control``. With them listed, 13,785 of 13,789
+registers and all 3,882 macro inputs are proved, and the four points left
+are forward-metric bits of engines 0 and 2. Listing the undecided groups
+instead only makes the registers that they feed (the stored metrics
+``alpha`` and ``beta`` and the ``soft_*`` outputs) undecided in their place.
+
+The equivalence check proves the final netlist of ``fast_05`` equal to the
+RTL with registers not paired one to one (``make fast-checks``, and again in
+``release_02``), and the sign-off command's ``equiv`` proves all 13,731
+registers of that netlist equal to the synthesis netlist. These proofs cover
+the points that rest on random cycles.
+
+``scd_fast`` now lists exactly the nine registers under ``[[retimed]]``. On
+the layout of ``fast_07`` the comparison passes with 4 of 45,042 points on
+random cycles, forward-metric bits of engines 0 and 2 (run
+``build/signoff_fast_07_rtl``). ``scd`` and ``scd_eco`` keep their released
+entries.
+
 What sign-off did not check
 ---------------------------
 
@@ -138,8 +212,8 @@ What sign-off did not check
   behind the retimed registers, engine 0's edge-store address pins among
   them, never changed in those cycles. ``scd_eco`` with the narrowed list
   rests 304 of 44,499 points on random cycles, with the same 233 unchanged.
-- The ``rtl`` comparison of ``scd_fast`` rests 1,248 of its 44,349 compare
-  points on random cycles, against 303 in the base. The cause was not
-  analysed. The equivalence proof of its final netlist covers them.
+- The ``rtl`` comparison of ``scd_fast`` lists nine registers of engine 0's
+  delay line as retimed and rests 4 of its 45,042 compare points on random
+  cycles. The equivalence proof of its final netlist covers them.
 - The crossings check does not judge pulse width, data stability or reset
   domains; the testbench covers the handshakes and resets.
