@@ -157,6 +157,26 @@ fill and taps, and utilization counts cells, taps and macros over the core.
      - 0
      - ``scd`` / ``scd_eco`` / ``scd_fast``
 
+   * - ``fast_06``
+     - ``d50c5c9``
+     - GDS from ``fast_05``'s clock tree, sign-off timing
+     - +48.1 (sign-off)
+     - 0
+     - +11.7 (sign-off)
+     - 0
+     - 0
+     - hold by class of end, 4,134 delay cells, 10,878 um2
+
+   * - ``fast_07``
+     - ``d50c5c9``
+     - spare cells, timing ECO, GDS, whole sign-off
+     - +21.1 (sign-off)
+     - 0
+     - +14.8 (sign-off)
+     - 0
+     - 0
+     - 1,224 spare and tie cells, 4,180 delay cells, 10,987 um2, 60.3%
+
 Records: ``place_01.rst``, ``route_01.rst``, ``route_02.rst``,
 ``signoff_route_02.rst``, ``route_03.rst``, ``signoff_route_03.rst`` (the whole sign-off
 that passed), ``route_04.rst`` (hold margin at FF), ``signoff_route_04.rst``
@@ -164,4 +184,5 @@ that passed), ``route_04.rst`` (hold margin at FF), ``signoff_route_04.rst``
 both revisions; ``scd`` / ``scd_eco`` in its row), ``record_01.rst`` (the
 recorded figures of ``scd`` from the released layout), ``fast.rst`` (the speed
 grade ``scd_fast``, runs ``fast_01`` to ``fast_05``), ``signoff_release_02.rst``
-(release 1.1, the three levels).
+(release 1.1, the three levels), ``fast_spares.rst`` (the speed grade's hold
+padding by class and its spare cells, ``fast_06`` and ``fast_07``).
