@@ -10,4 +10,5 @@ include ci.mk
 include eco/eco.mk
 include fast/fast.mk
 include fast_m1/fast_m1.mk
+include fast_m1/layout.mk
 include signoff.mk
