@@ -2,9 +2,9 @@
 
 CI_DIR := build/ci
 
-.PHONY: ci ci-function ci-layouts ci-flow ci-fast ci-eco ci-early
+.PHONY: ci ci-function ci-layouts ci-flow ci-fast ci-revisions ci-eco ci-m1 ci-early
 
-ci: ci-function ci-layouts ci-eco ci-early
+ci: ci-function ci-layouts ci-revisions ci-early
 	@echo "ci: all steps passed"
 
 # Lay out the base and the speed grade side by side
@@ -26,15 +26,30 @@ ci-flow:
 	$(MAKE) check-flow check-flow-fails check-equiv-final
 
 # The speed grade through detailed routing, its checks, its early sign-off on
-# the placed design, the proof of its final netlist, and the sign-off
-# command's lock, design and testbench groups
+# the placed design, the proof of its final netlist, its spare census, and the
+# sign-off command's lock, design and testbench groups
 ci-fast:
 	$(MAKE) fast-route
 	$(FAST_MAKE) check-floorplan check-floorplan-fails
 	signoff run signoff/scd_fast.toml --early $(FAST_FLOW)/3_place.def --out $(CI_DIR)/fast_early
 	$(MAKE) fast-final
 	$(FAST_MAKE) check-flow check-flow-fails check-equiv-final
+	$(MAKE) fast-spare-census fast-spare-census-fails
 	signoff run signoff/scd_fast.toml --only lock,design,bench -j 4 --out $(CI_DIR)/fast_function
+
+# The functional ECO on the base and the metal-only ECO on the speed grade,
+# side by side, each on the layout just built
+ci-revisions:
+	$(MAKE) -j 2 --output-sync=target ci-eco ci-m1
+
+# The metal-only ECO on the speed grade's final layout: its stage, the proof
+# of its netlist, its flow check and spare census, the trace comparison with
+# the speed grade, and the sign-off command's lock, design and testbench groups
+ci-m1:
+	$(MAKE) m1-layout
+	$(MAKE) check-equiv-m1 m1-check-flow m1-spare-census
+	$(MAKE) m1-bench-compare m1-bench-compare-fails
+	signoff run signoff/scd_fast_m1.toml --only lock,design,bench -j 4 --out $(CI_DIR)/m1_function
 
 # The ECO revision on the base layout just routed: its layout through
 # detailed routing, the proof of its netlist against the patched RTL, its grid,

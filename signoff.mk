@@ -2,7 +2,7 @@
 
 SIGNOFF_DIR := build/signoff
 
-.PHONY: views views-base views-eco signoff signoff-own release
+.PHONY: views views-base views-eco views-level views-m1 signoff signoff-own release
 
 # Timing views a corner a session, then the abstract and the constraints
 # $(1) flow folder of the revision
@@ -27,9 +27,17 @@ views-base: $(FINAL_GDS)
 views-eco: $(ECO_FINAL_GDS) views-base
 	$(call write_views,$(ECO_FLOW))
 
-views: views-base views-eco fast-views
+# Views of a level built on another's layout, run in the tree whose
+# constraints it keeps
+views-level:
+	$(call write_views,$(LEVEL_DIR))
 
-# Rebuild the three levels, run the sign-off command on each and the project's
+views-m1: m1-layout
+	$(FAST_MAKE) views-level LEVEL_DIR=$(abspath $(M1_FLOW))
+
+views: views-base views-eco fast-views views-m1
+
+# Rebuild the four levels, run the sign-off command on each and the project's
 # own checks on every layout. The figures go to runs/signoff.csv.
 #
 # The base and the speed grade lay out side by side, with the speed grade on
@@ -41,6 +49,7 @@ signoff:
 	signoff run signoff/scd.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/scd || code=1; \
 	signoff run signoff/scd_eco.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/scd_eco || code=1; \
 	signoff run signoff/scd_fast.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/scd_fast || code=1; \
+	signoff run signoff/scd_fast_m1.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/scd_fast_m1 || code=1; \
 	$(MAKE) signoff-own || code=1; \
 	exit $$code
 
@@ -49,6 +58,7 @@ signoff-own:
 	$(MAKE) check-flow check-floorplan-final checks-final checks-fails bench-four-state bench-four-state-fails || code=1; \
 	$(MAKE) checks-eco || code=1; \
 	$(MAKE) fast-checks || code=1; \
+	$(MAKE) m1-checks || code=1; \
 	exit $$code
 
 # The whole of make signoff with the command's release bars, under which an
