@@ -93,28 +93,75 @@ existing clock leaves. The power grid equals the base's shape for shape.
 Speed grade
 -----------
 
-``scd_fast`` is the base RTL closed with ``clk_core`` at 769 ps (run
-``fast_05``, whole sign-off at commit ``8ab496a``). Its constraints are the
-base's with the period, the ``rst_core_n`` bound and both crossing bounds at
-769 ps and the SRAM check times lengthened by 10%, so it has the same 12
-exceptions on 74 endpoints. Worst slack in ps:
+``scd_fast`` is the base RTL closed with ``clk_core`` at 769 ps, with 72
+spare groups in its base layers (run ``fast_07``, the layout of commit
+``c18b09f``, whole sign-off in ``build/signoff_fast_07``). Its constraints are the base's with the period, the
+``rst_core_n`` bound and both crossing bounds at 769 ps and the SRAM check
+times lengthened by 10%, so it has the same 12 exceptions on 74 endpoints.
+Worst slack in ps:
 
 ============  ======  ==============  ==============
 mode          corner  setup           hold
 ============  ======  ==============  ==============
-func          SS      +48.2           +40.8
-func          TT      +166.4          +29.0
-func          FF      +221.2          +14.2
-shift         SS      +4812.8         +36.8
-shift         TT      +4833.9         +29.0
-shift         FF      +4846.7         +14.2
+func          SS      +21.1           +32.3
+func          TT      +160.7          +23.1
+func          FF      +216.3          +14.8
+shift         SS      +4795.6         +32.3
+shift         TT      +4820.7         +23.1
+shift         FF      +4835.7         +14.8
 ============  ======  ==============  ==============
 
-Its clock tree gives ``clk_core`` 428 ps of insertion at SS and 268 ps at FF,
-29.2 ps of skew at SS by the project's check, port registers within 13.6 ps
-of the mean and a clock slew of 27.6 ps. It draws 157.2 mW in the workload at
-TT with 0.59% of static IR drop, and 10.9% of its cells are SLVT. The run
-record ``fast.rst`` in ``runs/`` gives the runs that led to it.
+Its clock tree gives ``clk_core`` 423 ps of insertion at SS and 266 ps at FF,
+32.0 ps of skew at SS by the project's check, port registers within 14.7 ps
+of the mean and a clock slew of 29.1 ps. It draws 156.2 mW in the workload at
+TT with 0.64% of static IR drop, and 8.9% of its cells are SLVT. Release
+1.1's layout ``fast_05`` had +48.2 ps of setup and +14.2 ps of hold with 7,225
+delay cells. ``fast_07`` pads hold by class of end and has 4,180. Its setup
+fell by 27 ps, at the soft output's posterior and state sums, where two
+spare groups of each slot stand and where the placement is new. The run
+records ``fast.rst`` and ``fast_spares.rst`` in ``runs/`` give the runs.
+
+Spare cells
+~~~~~~~~~~~
+
+=====================================  ==============
+figure                                 ``fast_07``
+=====================================  ==============
+spare groups                           72
+spare cells, tie cells                 1,152, 72
+share of the cells                     1.66% of 73,642
+worst reach from a port register       15.9 um (limit 25 um)
+spare area                             153.3 um2
+=====================================  ==============
+
+The sign-off checks needed no entry for the spare cells: the structure,
+equivalence and frozen checks pass with them unconnected, and ``[[allow]]``
+lists only the unread register-port inputs and the lock-up latch, as before.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+``scd_fast_m1`` is ``fast_07`` after the metal-only ECO ``m1_01``, made by
+the stage of commit ``cfceaf1``. It has the
+speed grade's timing to 0.1 ps, because the changed paths are not the worst:
+
+=====================================  ==============
+figure                                 ``m1_01``
+=====================================  ==============
+spare cells used                       61 (18 NAND2, 12 NOR2, 18 XOR2,
+                                       12 XNOR2, 1 OR2)
+cells added, moved, removed, resized   0, 0, 0, 0
+nets routed again                      142
+``det_ext`` setup at SS                +54.7 ps (+211.3 before)
+setup, hold (func SS, FF)              +21.1 ps, +14.8 ps
+power at TT, workload                  156.2 mW
+router DRC, DRC deck, LVS              0, 0, clean
+=====================================  ==============
+
+The frozen check keeps the base layers, pins, pin order, outline and clock
+tree against ``fast_07`` with no exception. The ``rtl`` comparison lists the
+speed grade's nine retimed registers and rests 5 of 45,042 points on random
+cycles. The run record ``fast_m1.rst`` gives the mapping and the checks.
 
 Register comparison of the speed grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -204,7 +204,8 @@ check against targets that the layout does not meet
 (``tests/cases/floorplan_wrong_targets.tcl``) and passes only if the check
 fails.
 
-``make check-flow`` reads the reports of the routed design and fails on an
+``make check-flow`` times the final database of a level again and reads its
+reports, with the router's report of its last routing, and fails on an
 unconstrained endpoint, a constraint that matches nothing, a placement fault,
 an open supply pin or grid fault, an unrouted net, a router violation or
 negative slack in any mode and corner, unless ``signoff/pending`` lists the

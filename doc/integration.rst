@@ -8,21 +8,25 @@ has to provide and what you get with the block.
 Revisions
 ---------
 
-Three levels of the block ship, with the same outline, pins, macros and power
-grid. ``scd`` and ``scd_eco`` also share their clock tree, and ``scd_fast``
-has a clock tree built by the same script on its own placement:
+Four levels of the block ship, with the same outline, pins, macros and power
+grid. ``scd`` and ``scd_eco`` also share their clock tree. ``scd_fast`` has a
+clock tree built by the same script on its own placement, and
+``scd_fast_m1`` shares the speed grade's cells, placement and clock tree:
 
-=============  ==============================================================
-revision       function
-=============  ==============================================================
-``scd``        the base decoder; ``ID`` reads revision 1, ``CTRL[1]`` is
-               ignored and reads 0
-``scd_eco``    the base decoder with the a-priori value scaled by 3/4 in every
-               engine while ``CTRL.SCALE`` is 1; ``ID`` reads revision 2
-``scd_fast``   the speed grade: the base decoder closed with ``clk_core`` at
-               1.3 GHz (769 ps), with the base's RTL and register map, so
-               ``ID`` reads revision 1
-=============  ==============================================================
+===============  ==============================================================
+revision         function
+===============  ==============================================================
+``scd``          the base decoder; ``ID`` reads revision 1, ``CTRL[1]`` is
+                 ignored and reads 0
+``scd_eco``      the base decoder with the a-priori value scaled by 3/4 in every
+                 engine while ``CTRL.SCALE`` is 1; ``ID`` reads revision 2
+``scd_fast``     the speed grade: the base decoder closed with ``clk_core`` at
+                 1.3 GHz (769 ps), with the base's RTL and register map, so
+                 ``ID`` reads revision 1, and with spare cells for later changes
+``scd_fast_m1``  the speed grade after a metal-only ECO: ``det_ext`` carries
+                 the negation of the speed grade's value, and ``ID`` reads
+                 revision 3
+===============  ==============================================================
 
 ``CTRL.SCALE`` is 0 after a register reset, and with it left at 0 ``scd_eco``
 behaves exactly as ``scd`` at every port and in every cycle. Firmware reads
@@ -33,12 +37,45 @@ keep the scaling on. A change reaches the passes that start after its
 HALT. The specification's section *Functional ECO: a-priori scaling* gives
 the details.
 
+``scd_fast_m1`` is the speed grade for the new SoC, whose detector takes the
+a-priori value with the opposite sign to the LLR that it gives. Its
+``det_ext`` carries the two's complement negation of the speed grade's value,
+lane by lane and in the same cycle, so connect it straight to that detector.
+Every other port behaves as in ``scd_fast``. Firmware must compare the
+revision for equality, because revision 3 has bit 9 set but no scaling.
+
+Spare cells and later changes
+-----------------------------
+
+The speed grade carries 72 spare groups in its base layers for later
+metal-only changes: four at the north port registers, four at the south port
+registers and two at the soft output of every engine slot, six at the register
+port and six over the rest of the west end. A group holds an inverter, a
+buffer, two NAND2, two NOR2, an AND2, an OR2, two XOR2, two XNOR2, an AOI21,
+an OAI21, an AO22 that serves as a 2:1 mux, and a scan flop, with one tie cell
+that holds every input low. Every port register has a group of each kind
+within 25 um. ``scd_fast_m1`` uses 61 of the 1,152 spare cells: ten from the
+two nearest north groups of each lane and one OR2 at the register port, so
+1,091 are free for the next change.
+
+A later change follows ``scd_fast_m1``: patch the RTL and bench on a copy,
+synthesize the patched RTL, map the difference onto the nearest free spares
+with the ECO script, and route only the changed nets with every cell locked.
+The negation took about 150 ps of the detector output budget at 769 ps, and a
+port path that passes four spare gates of two groups costs about that much
+(run ``m1_01``). A change that needs a register must use a spare flop: hang
+its clock pin on the nearest leaf net, join it to the nearest scan chain
+between two flops of the same leaf, list it as an exception of the frozen
+check, and check the skew and the port registers' 35 ps window again. The
+specification's section *Spare cells and a metal-only ECO* gives the rules.
+
 Views
 -----
 
 ``make views`` writes the hand-off views of ``scd`` into
-``build/flow/views``, those of ``scd_eco`` into ``build/eco/flow/views`` and
-those of ``scd_fast`` into ``build/fast/tree/build/flow/views``:
+``build/flow/views``, those of ``scd_eco`` into ``build/eco/flow/views``,
+those of ``scd_fast`` into ``build/fast/tree/build/flow/views`` and those of
+``scd_fast_m1`` into ``build/fast_m1/flow/views``:
 
 ====================================  ====================================================
 file                                  contents
@@ -102,17 +139,18 @@ clock's mean arrival, at the worst corner.
 
 ``scd_fast`` runs ``clk_core`` at 1.3 GHz and keeps every port budget of the
 base in ps, so the top level drives it exactly as the base. Its clock tree is
-its own, so balance the top level's tree to its latency. The whole sign-off of
-run ``fast_05`` gives:
+its own, so balance the top level's tree to its latency. ``scd_fast_m1`` has
+the same tree. The whole sign-off of run ``fast_07`` gives, and that of
+``m1_01`` gives the same to 0.1 ps:
 
 =====================================  ==========  ==========  ==========
 figure                                 SS          TT          FF
 =====================================  ==========  ==========  ==========
-``clk_core`` mean insertion delay      428 ps      326 ps      268 ps
-``clk_reg`` mean insertion delay       427 ps      300 ps      231 ps
-``clk_core`` port registers from the   13.6 ps     9.9 ps      8.3 ps
+``clk_core`` mean insertion delay      423 ps      322 ps      266 ps
+``clk_reg`` mean insertion delay       416 ps      294 ps      227 ps
+``clk_core`` port registers from the   14.2 ps     12.7 ps     14.7 ps
 mean arrival, at most
-``clk_reg`` port registers from the    0.5 ps      0.5 ps      0.7 ps
+``clk_reg`` port registers from the    0.9 ps      1.2 ps      1.4 ps
 mean arrival, at most
 =====================================  ==========  ==========  ==========
 
@@ -123,11 +161,14 @@ register-port input, 22.8 ps from a detector input, 26.8 ps from an LDPC
 input and 60.2 ps to an output, with the input delays at 0 ps. The scan inputs
 keep 11.3 ps.
 
-In ``scd_fast`` (run ``fast_05``) sign-off reads the worst hold at FF as
-14.2 ps inside the block and 46.5 ps to an output. The layout tool, timing the
-final layout at FF alone, reads 23.5 ps from a register-port input, 18.3 ps
-from a detector input, 18.7 ps from an LDPC input and 19.1 ps from a scan
-input, with the input delays at 0 ps.
+In ``scd_fast`` and ``scd_fast_m1`` (runs ``fast_07`` and ``m1_01``)
+sign-off reads the worst hold at FF as 14.8 ps inside the block and 46.4 ps to
+an output. The hold from each input port was measured on ``fast_05`` only,
+before the spare cells: the layout tool, timing that final layout at FF alone,
+read 23.5 ps from a register-port input, 18.3 ps from a detector input,
+18.7 ps from an LDPC input and 19.1 ps from a scan input, with the input
+delays at 0 ps. ``fast_07`` pads the input ports to the same 23 ps on its
+global routes.
 
 Both resets are asynchronous and active low, and each needs at least four
 cycles of its own clock. The reset sequence and what each reset does alone

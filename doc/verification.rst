@@ -106,7 +106,7 @@ target                          check
 ``check-census-final``          SLVT share at most 28% of cells
 ``check-floorplan-final``       outline, utilization, macro slots, pin edges, layers, chains
 ``check-flow``                  unconstrained endpoints, unmatched constraints, placement,
-                                supplies, routing, router DRC and slack of the routed design
+                                supplies, routing, router DRC and slack of the final database
 ==============================  =============================================================
 
 ECO revision
@@ -180,3 +180,42 @@ its own tree: the flow and floorplan checks, scan shift, the four-state reset
 check, clock skew and port registers, the ECO-point slack, the equivalence
 proof of its final netlist, the census and every check's bad case. They all
 passed on ``fast_05``.
+
+From ``fast_07`` on, the speed grade carries spare cells, and ``make
+fast-checks`` also runs the spare census (``scripts/spare_census.py``). It
+counts the spares by kind and region, checks that each one is tied and open,
+that the share lies between 1% and 2% of the cells and that every port
+register has a spare of each kind within 25 um. ``make
+fast-spare-census-fails`` hangs one spare's output on a net
+(``tests/cases/spare_output_connected.sed``) and passes only if the census
+fails. The scan and floorplan checks leave the spare flops out of the chains.
+All of them passed on ``fast_07``.
+
+Metal-only ECO
+--------------
+
+``fast_m1/bench.patch`` gives the model the negated ``det_ext`` and the
+revision, and lets the bench take ``+revision`` (3 by default, or 1) and
+``+trace``, which prints every port in every cycle. The locked bench itself
+is unchanged. ``make m1-bench`` runs the speed grade's 12 runs on the patched
+RTL in both simulators, and all pass (7.8023 Gb/s, turnaround 266).
+
+``make m1-bench-compare`` traces every run on the speed grade's RTL (at
+``+revision=1``) and on the patched RTL, in both simulators, and compares the
+pairs cycle by cycle (``fast_m1/compare_traces.py``). Every port must be
+equal, except that each ``det_ext`` lane must be the two's complement
+negation of the speed grade's, or unknown where the speed grade's is, and an
+``ID`` read must differ in the revision field alone (3 against 1). The
+comparison fails when a count comes out zero. Over the 24 runs it compared
+531,569 core cycles, 1,110,264 ``det_ext`` words with valid high (220,499
+of them nonzero) and 16 ``ID`` reads. ``make m1-bench-compare-fails`` runs it
+against a copy that leaves lane 2 unnegated
+(``tests/cases/m1_lane_not_negated.sed``) and one that leaves the revision at
+1 (``tests/cases/m1_revision_left_at_1.sed``), and passes only if both fail.
+
+``make m1-checks`` runs the own checks on the level's final database, in the
+speed grade's tree with its constraints: the flow check, the spare census in
+its ``--used`` mode (the spares in use by kind and region, and every other
+spare still tied and open), the equivalence proof against the patched RTL,
+scan shift, the four-state reset check, clocks, the ECO-point slack, the unit
+census, and the bench targets above. All passed on ``m1_01``.
