@@ -32,16 +32,31 @@ scd_eco,timed_endpoints,62628
 scd_eco,wire_length_um,648013
 scd_fast,bench_trellis_gbps,7.8023
 scd_fast,bench_turnaround_cycles,266
-scd_fast,cell_area_um2,11056.2
+scd_fast,cell_area_um2,10987.1
 scd_fast,core_area_um2,55532.3
 scd_fast,die_area_um2,58853
 scd_fast,excepted_endpoints,74
 scd_fast,exceptions,12
-scd_fast,hold_slack_ns,0.01421
+scd_fast,hold_slack_ns,0.014793
 scd_fast,max_delays_ns,7.435
 scd_fast,period_ns,0.769
-scd_fast,power_mw,157.151
-scd_fast,setup_slack_ns,0.048224
+scd_fast,power_mw,156.163
+scd_fast,setup_slack_ns,0.021069
 scd_fast,synth_cells,62757
 scd_fast,timed_endpoints,62480
-scd_fast,wire_length_um,641048
+scd_fast,wire_length_um,644053
+scd_fast_m1,bench_trellis_gbps,7.8023
+scd_fast_m1,bench_turnaround_cycles,266
+scd_fast_m1,cell_area_um2,10987.1
+scd_fast_m1,core_area_um2,55532.3
+scd_fast_m1,die_area_um2,58853
+scd_fast_m1,excepted_endpoints,74
+scd_fast_m1,exceptions,12
+scd_fast_m1,hold_slack_ns,0.014806
+scd_fast_m1,max_delays_ns,7.435
+scd_fast_m1,period_ns,0.769
+scd_fast_m1,power_mw,156.189
+scd_fast_m1,setup_slack_ns,0.021069
+scd_fast_m1,synth_cells,63800
+scd_fast_m1,timed_endpoints,62480
+scd_fast_m1,wire_length_um,644571
