@@ -793,7 +793,8 @@ buffers or removes them. The spare flops are left unmarked, because the clock
 tree builder stops on a marked flop. The equivalence checks and the structure
 check see the spare cells as unconnected cells, and the project's census counts
 them by kind and by region and measures the reach from every port register to
-the nearest group.
+the nearest group. The sign-off command's structure, equivalence and frozen
+checks need no ``[[allow]]`` entry or exception for them.
 
 An unused spare flop is in no scan chain and on no clock net, so it is the
 only register of the block outside the chains, and its tied clock is the only

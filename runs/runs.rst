@@ -177,6 +177,16 @@ fill and taps, and utilization counts cells, taps and macros over the core.
      - 0
      - 1,224 spare and tie cells, 4,180 delay cells, 10,987 um2, 60.3%
 
+   * - ``m1_01``
+     - ``d50c5c9`` and the metal-only patch
+     - metal-only ECO on ``fast_07``, GDS, whole sign-off
+     - +21.1 (sign-off)
+     - 0
+     - +14.8 (sign-off)
+     - 0
+     - 0
+     - 61 spares used, 142 nets routed again, ``det_ext`` +54.7
+
 Records: ``place_01.rst``, ``route_01.rst``, ``route_02.rst``,
 ``signoff_route_02.rst``, ``route_03.rst``, ``signoff_route_03.rst`` (the whole sign-off
 that passed), ``route_04.rst`` (hold margin at FF), ``signoff_route_04.rst``
@@ -185,4 +195,5 @@ both revisions; ``scd`` / ``scd_eco`` in its row), ``record_01.rst`` (the
 recorded figures of ``scd`` from the released layout), ``fast.rst`` (the speed
 grade ``scd_fast``, runs ``fast_01`` to ``fast_05``), ``signoff_release_02.rst``
 (release 1.1, the three levels), ``fast_spares.rst`` (the speed grade's hold
-padding by class and its spare cells, ``fast_06`` and ``fast_07``).
+padding by class and its spare cells, ``fast_06`` and ``fast_07``),
+``fast_m1.rst`` (the metal-only ECO ``m1_01``).
