@@ -64,7 +64,7 @@ M1_CHECKS := CHECK_FINAL_NETLIST=$(abspath $(M1_FLOW))/final/scd.v CHECK_FINAL_D
   CHECK_FINAL_DB=$(abspath $(M1_FLOW))/final/scd.odb CHECK_FINAL_SPEF=$(abspath $(M1_FLOW))/final/scd.spef \
   CHECK_DIR=$(abspath $(M1_DIR))/checks
 
-.PHONY: m1-checks m1-check-flow m1-spare-census
+.PHONY: m1-checks m1-check-flow m1-spare-census m1-layout-fails
 
 m1-check-flow: $(M1_FINAL_DEF)
 	$(FAST_MAKE) check-flow LEVEL_DIR=$(abspath $(M1_FLOW)) CHECK_DRC_REPORT=$(abspath $(M1_FLOW))/reports/m1_route_drc.rpt
@@ -72,9 +72,17 @@ m1-check-flow: $(M1_FINAL_DEF)
 m1-spare-census: $(M1_FINAL_DEF)
 	python3 scripts/spare_census.py --used $(M1_FINAL_DEF)
 
+# Show that the stage refuses a change mapped onto a spare of another slot
+M1_FAILS_DIR := $(M1_DIR)/layout_fails
+
+m1-layout-fails: $(M1_FINAL_DEF)
+	$(call bad_copy,tests/cases/m1_far_spare.sed,$(M1_PATCH),$(M1_FAILS_DIR)/patch.tcl)
+	$(call must_fail,$(abspath $(M1_FAILS_DIR))/eco.log,m1: .*setup of the changed paths,cd $(FAST_TREE) && FLOW_THREADS=$(FAST_THREADS) FLOW_BUILD=$(abspath $(M1_FAILS_DIR)) M1_BASE=$(abspath $(M1_BASE)) M1_PATCH=$(abspath $(M1_FAILS_DIR))/patch.tcl $(PLACE_AND_ROUTE) $(abspath fast_m1/metal_eco.tcl))
+	@test ! -e $(M1_FAILS_DIR)/final/scd.def || { echo "FAIL: the refused layout was saved as final"; exit 1; }
+
 m1-checks: $(M1_FINAL_DEF)
 	code=0; \
-	$(MAKE) m1-check-flow m1-spare-census check-equiv-m1 || code=1; \
+	$(MAKE) m1-check-flow m1-spare-census check-equiv-m1 m1-layout-fails || code=1; \
 	$(FAST_MAKE) check-scan-final check-reset-final check-clocks check-eco-slack check-census-final $(M1_CHECKS) || code=1; \
 	$(MAKE) m1-bench m1-bench-compare m1-bench-compare-fails || code=1; \
 	exit $$code

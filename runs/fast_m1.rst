@@ -108,7 +108,10 @@ spares in use, every other one tied and open), the equivalence proof against
 the patched RTL, scan shift through the 12 chains, the four-state reset
 check, clock skew (32.0 ps at SS) and the port registers, the ECO-point
 slack, the unit census, the patched bench in both simulators and the trace
-comparison with the speed grade and its two failing cases.
+comparison with the speed grade and its two failing cases. The stage's own
+refusal was seen once: with lane 0's last XNOR2 swapped for a spare of the
+east slot (``make m1-layout-fails``), it stopped on ``setup of the changed
+paths at -729.572631 ps`` and wrote no final database.
 
 What failed on the way
 ----------------------
