@@ -855,12 +855,14 @@ The changed paths have this budget at 769 ps:
 path                                        budget
 ==========================================  ==========================================
 ``det_ext`` register to pin, SS             376 ps after uncertainty and spread. The
-                                            speed grade's path takes about 180 ps of
+                                            speed grade's path takes about 165 ps of
                                             it. Three SLVT NAND2 and NOR2 and an XNOR2
                                             add 72 ps to one inverter without wires
                                             (94 ps in LVT), and the wires between two
-                                            groups about 30 ps, so the ECO leaves
-                                            about 90 ps
+                                            groups about 30 ps. The register's output
+                                            then drives four inputs, and its slower
+                                            slew costs as much again, so the ECO
+                                            leaves 40 to 60 ps (54.7 ps in ``m1_01``)
 ``det_ext`` register to pin, FF             hold only grows with the added gates
 answer register ``ID[9]``, ``clk_reg``       6.666 ns period, more than 2.5 ns of slack
 ==========================================  ==========================================
