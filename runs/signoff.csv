@@ -54,6 +54,7 @@ scd_fast_m1,excepted_endpoints,74
 scd_fast_m1,exceptions,12
 scd_fast_m1,hold_slack_ns,0.014806
 scd_fast_m1,max_delays_ns,7.435
+scd_fast_m1,metal_eco_cells_added_or_moved,0
 scd_fast_m1,period_ns,0.769
 scd_fast_m1,power_mw,156.189
 scd_fast_m1,setup_slack_ns,0.021069
