@@ -1,10 +1,11 @@
 Sausalito-SCD closure record
 ============================
 
-This record gives the final figures of both revisions as the release run
-``release_01`` (``make release`` in a clean clone, at commit ``c10ef6b``)
-measured them, with the sign-off command's extraction, 5% OCV and the
-specification's uncertainties. ``scd`` is the layout of ``route_04``, and
+This record gives the final figures of ``scd`` and ``scd_eco`` as the
+release run ``release_01`` (``make release`` in a clean clone, at commit
+``c10ef6b``) measured them and ``release_03`` measured them again, with the
+sign-off command's extraction, 5% OCV and the specification's uncertainties.
+The speed grade and its metal-only ECO follow at the end. ``scd`` is the layout of ``route_04``, and
 ``scd_eco`` the functional ECO ``eco_01`` on it.
 
 Timing by mode and corner

@@ -1,6 +1,62 @@
 Sausalito-SCD release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``eda6986``, signed off by ``make release`` in a clean
+clone (run ``release_03``): the sign-off command gave SIGNOFF PASS with its
+release bars on ``scd``, ``scd_eco`` and ``scd_fast``, and every own script
+passed on the four layouts. ``scd_fast_m1`` failed only its record check,
+because one goal figure had not been recorded. Commit ``b70a5da`` records it,
+and the sign-off command with its release bars then gave SIGNOFF PASS on
+``scd_fast_m1`` in the same clone and build.
+
+What is new
+~~~~~~~~~~~
+
+- ``scd_fast`` carries 72 spare groups in its base layers (1,152 spare cells
+  and 72 tie cells, 1.66% of its cells) at the north and south port
+  registers, the soft output and the register port, each port register within
+  25 um of a spare of each kind. It was closed again with them: setup
+  +21.1 ps at SS, hold +14.8 ps at FF (run ``fast_07``).
+- ``scd_fast_m1``, a metal-only ECO of the speed grade on 61 spare cells:
+  ``det_ext`` carries the two's complement negation of the speed grade's value
+  for the new SoC's detector, and ``ID`` reads revision 3. No cell was added,
+  moved or resized, and the pins, outline and clock tree are the speed
+  grade's (run ``m1_01``).
+- The speed grade pads hold on its global routes by class of end: SRAM inputs
+  and input ports to 23 ps, every other end to 16 ps. Its delay cells fell
+  from 7,225 to 4,180, and its timing ECO pads to 17 ps.
+- The flow check judges each level's final database, and the pictures show
+  the final layouts.
+- The ``rtl`` comparison of the speed grade lists exactly the nine registers
+  that need it and rests 4 compare points on random cycles, against 1,248.
+- ``make views``, ``make signoff`` and ``make release`` cover the four levels,
+  and CI runs the metal-only ECO with its proof and trace comparison.
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+No RTL, testbench or constraint of ``scd`` or ``scd_eco`` changed. Two stage
+scripts now reach the router's own commands through hooks in ``tools/``, and
+the routed and final databases of both rebuilt byte-identical, with the
+figures of release 1.0. The speed grade's RTL, constraints, pins and outline
+are those of release 1.1.
+
+Known limits
+~~~~~~~~~~~~
+
+- The speed grade's setup margin fell from +48.2 to +21.1 ps with the spare
+  cells and a new placement. The loss was not split between the two spare
+  groups at each slot's soft output and the spread between placements.
+- Its hold at sign-off keeps 14.8 ps, and sign-off reads an end up to 7 ps
+  worse than the layout tool between clock taps, which the timing ECO's 17 ps
+  margin covers.
+- The speed grade has 4,180 delay cells against the base's 3,901, because its
+  SRAM inputs keep the 23 ps margin.
+- The limits of releases 1.0 and 1.1 hold as well.
+
 Release 1.1
 -----------
 

@@ -187,6 +187,16 @@ fill and taps, and utilization counts cells, taps and macros over the core.
      - 0
      - 61 spares used, 142 nets routed again, ``det_ext`` +54.7
 
+   * - ``release_03``
+     - ``d50c5c9``, and the two ECO patches
+     - ``make release`` on the four levels
+     - +30.0 / +30.0 / +21.1 / +21.1 (sign-off)
+     - 0
+     - +11.2 / +11.2 / +14.8 / +14.8 (sign-off)
+     - 0
+     - 0
+     - ``scd`` / ``scd_eco`` / ``scd_fast`` / ``scd_fast_m1``
+
 Records: ``place_01.rst``, ``route_01.rst``, ``route_02.rst``,
 ``signoff_route_02.rst``, ``route_03.rst``, ``signoff_route_03.rst`` (the whole sign-off
 that passed), ``route_04.rst`` (hold margin at FF), ``signoff_route_04.rst``
@@ -196,4 +206,5 @@ recorded figures of ``scd`` from the released layout), ``fast.rst`` (the speed
 grade ``scd_fast``, runs ``fast_01`` to ``fast_05``), ``signoff_release_02.rst``
 (release 1.1, the three levels), ``fast_spares.rst`` (the speed grade's hold
 padding by class and its spare cells, ``fast_06`` and ``fast_07``),
-``fast_m1.rst`` (the metal-only ECO ``m1_01``).
+``fast_m1.rst`` (the metal-only ECO ``m1_01``), ``signoff_release_03.rst``
+(release 1.2, the four levels).

@@ -9,60 +9,69 @@ the SS corner (0.63 V, 100 C).
 
 ![Routed layout](runs/scd_routed.png)
 
-Two revisions ship. `scd` is the base decoder. `scd_eco` adds, by a functional
+Four levels ship. `scd` is the base decoder. `scd_eco` adds, by a functional
 ECO on the routed base, the scaling of the LDPC a-priori value by 3/4 behind
 the enable `CTRL.SCALE`, which is off after reset. The speed grade `scd_fast`
 is the base decoder closed with `clk_core` at 1.3 GHz (769 ps), so six engines
 do 7.8 Gb/s of trellis work. It has the base's RTL, pins, outline and macros,
-and its own constraints, flow settings and layout.
+its own constraints, flow settings and layout, and 72 groups of spare cells
+for later changes. `scd_fast_m1` is the speed grade after a metal-only ECO on
+those spares: `det_ext` carries the negation of the speed grade's value for
+the new SoC's detector, and `ID` reads revision 3.
 
-**Status: release 1.1, signed off.** `make release` in a clean clone at commit `731b043` (run `release_02`, 101 minutes) gave SIGNOFF PASS under the release bars on `scd`, `scd_eco` and the speed grade `scd_fast`, and every own script passed on the three layouts. The recorded figures of `scd` and `scd_eco` are those of release 1.0. Excerpts are in `runs/signoff_release_02.rst`, and the figures in `runs/signoff.csv`. Release 1.0 was `c10ef6b` (run `release_01`).
+**Status: release 1.2, signed off.** `make release` in a clean clone at commit `eda6986` (run `release_03`, 142 minutes) gave SIGNOFF PASS under the release bars on `scd`, `scd_eco` and `scd_fast`, and every own script passed on the four layouts. `scd_fast_m1` passed every check but its record, which lacked one goal figure; once a recording run had written it (commit `b70a5da`), the sign-off command with its release bars gave SIGNOFF PASS on `scd_fast_m1` in the same clone and build. The recorded figures of `scd` and `scd_eco` are those of release 1.0. Excerpts are in `runs/signoff_release_03.rst`, and the figures in `runs/signoff.csv`. Release 1.1 was `731b043` (run `release_02`) and release 1.0 `c10ef6b` (run `release_01`).
 
 RTL freeze: commit `d50c5c9`. The one RTL change since then is outside
-synthesis (the assertions' arming, commit `a047c60`). The ECO's RTL change is
-the patch `eco/rtl.patch`.
+synthesis (the assertions' arming, commit `a047c60`). The ECOs' RTL changes
+are the patches `eco/rtl.patch` and `fast_m1/rtl.patch`.
 
 ## Targets and results
 
 Figures come from the release run `release_01` (`make release` in a clean
 clone, at commit `c10ef6b`), judged by the sign-off command unless the
 source says otherwise. The base layout is that of `route_04` and the ECO
-layout that of `eco_01`; `release_02` rebuilt both and gave the same recorded
-figures. The `scd_fast` column comes from the whole sign-off of its layout
-`fast_05` (`runs/fast.rst`), which `release_02` rebuilt with the same
-recorded figures, and the own checks named.
+layout that of `eco_01`; `release_02` and `release_03` rebuilt both and gave
+the same recorded figures. The `scd_fast` column comes from the whole
+sign-off of its layout `fast_07` (`runs/fast_spares.rst`), and the
+`scd_fast_m1` column from that of the metal-only ECO `m1_01`
+(`runs/fast_m1.rst`), both rebuilt by `release_03` with the same recorded
+figures, and the own checks named.
 
-| target | limit | `scd` | `scd_eco` | `scd_fast` | source |
-|---|---|---|---|---|---|
-| core clock, setup | 833 ps at SS (769 ps for `scd_fast`), 25 ps uncertainty, 5% OCV | +30.0 ps | +30.0 ps | +48.2 ps at 769 ps | sign-off timing, worst slack func SS |
-| hold | 8 ps uncertainty, also at FF | +11.2 ps (func FF), +11.2 ps (shift FF) | +11.2 ps (func FF), +11.2 ps (shift FF) | +14.2 ps (func FF), +14.2 ps (shift FF) | sign-off timing |
-| hold margin kept for the top level | 10 ps at FF | met | met | met | sign-off timing |
-| port budgets | det 375/333 ps, LDPC 333 ps, register port 3.3 ns | met | met | met | sign-off timing |
-| core skew | 60 ps | 28.7 ps | 29.3 ps | 29.2 ps (own check) | sign-off clocks |
-| port registers from the mean | 35 ps | 8.9 ps | 8.8 ps | 13.6 ps | sign-off clocks |
-| SLVT share | at most 28% of cells | 7.0% | 7.2% | 10.9% | `check-census-final`, `check-census-eco` |
-| static IR drop | 3% per rail | 0.69% at 149.4 mW | 0.69% at 148.2 mW | 0.59% at 157.2 mW | sign-off ir, power (estimate: typical SRAM views) |
-| DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean | sign-off drc, lvs (see below) |
-| die area | at most 58,900 um2 (outline frozen) | 58,853 um2 | 58,853 um2 | 58,853 um2 | sign-off layout |
-| utilization | 58% at the start | 59.9% routed | 60.0% routed | 60.4% routed (own check) | sign-off placement |
-| cells | planned at about 75,000, ceiling 150,000 | 62,827 synthesized | 62,406 synthesized (patched RTL) | 62,757 synthesized | synthesis |
-| scan | 12 chains within 10% | 12 chains of 1,140 to 1,141 flops | 12 chains of 1,141 to 1,166 flops (spread 2.2%) | 12 chains of 1,140 to 1,141 flops | `check-scan-final`, `check-scan-eco` |
-| ECO reserve | 300 ps at the a-priori inputs | 384 to 427 ps | used by the scaler | 352 to 367 ps (ECO not applied) | `check-eco-slack` |
-| ECO size | at most 500 cells added or moved | | 435 added, 0 moved |  | sign-off frozen and goals |
-| turnaround | at most 272 cycles | 266 | 266 | 266 | bench |
-| throughput | at least 7.2 Gb/s (7.8 Gb/s for `scd_fast`) | 7.2029 Gb/s | 7.2029 Gb/s (enable on) | 7.8023 Gb/s (goal 7.8) | bench `workload`, `scale_workload` |
-| router DRC | none | 0 | 0 | 0 | sign-off routing |
-| bench, coverage | every run passes | 12 of 12, 99.8% lines, 99.5% branches | 12 of 12, 99.8% lines, 99.5% branches | 12 of 12, 99.8% lines, 99.5% branches | sign-off bench, coverage |
-| mutants | caught or shown equivalent | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | sign-off mutants |
+| target | limit | `scd` | `scd_eco` | `scd_fast` | `scd_fast_m1` | source |
+|---|---|---|---|---|---|---|
+| core clock, setup | 833 ps at SS (769 ps for `scd_fast` and `scd_fast_m1`), 25 ps uncertainty, 5% OCV | +30.0 ps | +30.0 ps | +21.1 ps at 769 ps | +21.1 ps at 769 ps | sign-off timing, worst slack func SS |
+| hold | 8 ps uncertainty, also at FF | +11.2 ps (func FF), +11.2 ps (shift FF) | +11.2 ps (func FF), +11.2 ps (shift FF) | +14.8 ps (func FF), +14.8 ps (shift FF) | +14.8 ps (func FF), +14.8 ps (shift FF) | sign-off timing |
+| hold margin kept for the top level | 10 ps at FF | met | met | met | met | sign-off timing |
+| port budgets | det 375/333 ps, LDPC 333 ps, register port 3.3 ns | met | met | met | met, `det_ext` +54.7 ps | sign-off timing |
+| core skew | 60 ps | 28.7 ps | 29.3 ps | 32.0 ps (own check) | 32.0 ps (own check) | sign-off clocks, `check-clocks` |
+| port registers from the mean | 35 ps | 8.9 ps | 8.8 ps | 14.7 ps | 14.7 ps | sign-off clocks |
+| SLVT share | at most 28% of cells | 7.0% | 7.2% | 8.9% | 8.9% | `check-census-final` |
+| static IR drop | 3% per rail | 0.69% at 149.4 mW | 0.69% at 148.2 mW | 0.64% at 156.2 mW | 0.64% at 156.2 mW | sign-off ir, power (estimate: typical SRAM views) |
+| DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean | sign-off drc, lvs (see below) |
+| die area | at most 58,900 um2 (outline frozen) | 58,853 um2 | 58,853 um2 | 58,853 um2 | 58,853 um2 | sign-off layout |
+| utilization | 58% at the start | 59.9% routed | 60.0% routed | 60.3% routed | 60.3% routed | sign-off placement |
+| cells | planned at about 75,000, ceiling 150,000 | 62,827 synthesized | 62,406 synthesized (patched RTL) | 62,757 synthesized | 63,800 synthesized (patched RTL) | synthesis |
+| spare cells | 1% to 2% of cells, within 25 um of every port register | | | 1,152 and 72 ties, 1.66%, 15.9 um | 61 used | `fast-spare-census`, `m1-spare-census` |
+| scan | 12 chains within 10% | 12 chains of 1,140 to 1,141 flops | 12 chains of 1,141 to 1,166 flops (spread 2.2%) | 12 chains of 1,140 to 1,141 flops | 12 chains of 1,140 to 1,141 flops | `check-scan-final`, `check-scan-eco` |
+| ECO reserve | 300 ps at the a-priori inputs | 384 to 427 ps | used by the scaler | 347 to 365 ps (ECO not applied) | 347 to 365 ps | `check-eco-slack` |
+| ECO size | at most 500 cells added or moved (`scd_eco`), none (`scd_fast_m1`) | | 435 added, 0 moved |  | 0 added, 0 moved, 142 nets routed again | sign-off frozen and goals |
+| turnaround | at most 272 cycles | 266 | 266 | 266 | 266 | bench |
+| throughput | at least 7.2 Gb/s (7.8 Gb/s at 769 ps) | 7.2029 Gb/s | 7.2029 Gb/s (enable on) | 7.8023 Gb/s (goal 7.8) | 7.8023 Gb/s | bench `workload`, `scale_workload` |
+| router DRC | none | 0 | 0 | 0 | 0 | sign-off routing |
+| bench, coverage | every run passes | 12 of 12, 99.8% lines, 99.5% branches | 12 of 12, 99.8% lines, 99.5% branches | 12 of 12, 99.8% lines, 99.5% branches | 12 of 12 (patched bench), 99.8% lines, 99.5% branches | sign-off bench, coverage |
+| mutants | caught or shown equivalent | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | sign-off mutants |
 
-Every own script passed on both layouts in the same run: the flow and
+Every own script passed on the four layouts in the same run: the flow and
 floorplan checks, scan shift through every chain, the four-state reset check,
 clock skew and port registers at SS and FF, the ECO-point slack, the
-equivalence proofs of both final netlists, the SLVT census, the ECO's power
-grid against the base's, all 12 base runs and the 17 runs of the patched bench
-in both simulators, and the cycle-exact comparison of 11 base runs with the
-ECO revision's enable off. Each check was also seen to fail on a bad input
-kept in `tests/cases`.
+equivalence proofs of the four final netlists, the SLVT census, the ECO's
+power grid against the base's, the spare census of the speed grade and the
+spares used by the metal-only ECO, all 12 base runs, the 17 runs of the
+functional ECO's bench and the 12 runs of the metal-only ECO's bench in both
+simulators, the cycle-exact comparison of 11 base runs with the functional
+ECO's enable off, and the trace comparison of every run of the speed grade
+with the metal-only ECO (`det_ext` negated, revision 3). Each check was also
+seen to fail on a bad input kept in `tests/cases`.
 
 ## What sign-off does not check
 
@@ -78,12 +87,16 @@ kept in `tests/cases`.
   the equivalence proofs cover them.
 - Flat timing with the SoC was not run; the block keeps 10 ps of hold at FF for
   it.
-- The `rtl` comparison of `scd_fast` rests 1,248 of its 44,349 compare points
-  on random cycles (303 in the base); the equivalence proof of its final
-  netlist covers them.
-- The speed grade's setup margin (+48.2 ps) is partly the outcome of one
-  placement. A run that differed only in its pin positions ended 25 ps lower
-  by the layout tool (`runs/fast.rst`).
+- The `rtl` comparison of `scd_fast` and `scd_fast_m1` lists nine registers
+  of engine 0's delay line as retimed and rests 4 and 5 of their 45,042
+  compare points on random cycles; the equivalence proofs of their final
+  netlists cover them (`doc/closure.rst`).
+- The speed grade's setup margin fell from +48.2 ps (release 1.1) to +21.1 ps
+  with the spare cells and a new placement. The loss was not split between the
+  spare groups at the soft output and the spread between placements, which
+  reached 25 ps between two runs of release 1.1 (`runs/fast_spares.rst`).
+- Sign-off does not know which cells are spares. Their census, reach and use
+  are the project's own checks.
 
 ## Open items
 
@@ -99,12 +112,17 @@ It runs the sign-off command's lock, design, testbench, coverage and mutant
 groups and the four-state runs. It then lays out the base and the speed grade
 side by side through detailed routing, each with the flow and floorplan checks,
 the final stage and the equivalence proof of the final netlist, and for the
-speed grade the early sign-off of the placed design and the command's lock,
-design and bench groups. Last come the ECO stage on the base layout with the
-equivalence proof of its netlist against the patched RTL, its grid check, the
-command's lock, design and bench groups for `scd_eco`, the cycle-exact
-comparison, and the early sign-off of the base's placed design. It took 24
-minutes (1,468 s) in a fresh clone on this machine at commit `8ab496a`. Other targets:
+speed grade its spare census, the early sign-off of the placed design and the
+command's lock, design and bench groups. Next come, side by side, the
+functional ECO on the base layout with the equivalence proof of its netlist
+against the patched RTL, its grid check, the command's lock, design and bench
+groups for `scd_eco` and the cycle-exact comparison, and the metal-only ECO on
+the speed grade's layout with its equivalence proof, flow check and spare
+census, the trace comparison and its failing cases, and the command's lock,
+design and bench groups for `scd_fast_m1`. Last comes the early sign-off of the
+base's placed design. It took 31 minutes (1,885 s) in a fresh clone on this
+machine at commit `d4c6ecd`, beside a recording run of the sign-off command.
+Other targets:
 
 | target | what it does |
 |---|---|
@@ -112,28 +130,29 @@ minutes (1,468 s) in a fresh clone on this machine at commit `8ab496a`. Other ta
 | `make synth`, `floorplan`, `grid`, `place`, `cts`, `groute`, `route`, `final` | flow stages, each redone only when the content of its inputs changes |
 | `make eco-synth`, `eco-patch`, `eco-layout` | the ECO: synthesis of the patched RTL, the patch of the final base database, and its layout to GDS |
 | `make eco-bench`, `eco-bench-four-state`, `eco-bench-compare` | the patched bench, in both simulators, and the comparison with the base |
-| `make fast-final`, `fast-views`, `fast-checks` | the speed grade: its layout to GDS in its own tree under `build/fast`, its views, and every own check on its layout |
-| `make views` | hand-off views of the three levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode |
-| `make signoff` | rebuild the three levels to GDS (the base and the speed grade side by side), write the views, run the whole sign-off command on each and every own check on every layout |
+| `make fast-final`, `fast-views`, `fast-checks` | the speed grade: its layout to GDS with its spare cells in its own tree under `build/fast`, its views, and every own check on its layout |
+| `make m1-layout`, `m1-checks`, `m1-bench-compare` | the metal-only ECO: its stage on the speed grade's final database, every own check on its layout, and the trace comparison with the speed grade |
+| `make views` | hand-off views of the four levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode |
+| `make signoff` | rebuild the four levels to GDS (the base and the speed grade side by side), write the views, run the whole sign-off command on each and every own check on every layout |
 | `make release` | `make signoff` with the command's release bars |
 | `make pictures` | the pictures in `runs/` |
 
 The flow writes into `build/`, which should be a link to a folder outside the
 checkout. The tools that each step uses, and their versions, are listed in
 `tools/README.rst`. The sign-off command `signoff` is installed on the machine
-and configured in `signoff/scd.toml`, `signoff/scd_eco.toml` and
-`signoff/scd_fast.toml`.
+and configured in `signoff/scd.toml`, `signoff/scd_eco.toml`,
+`signoff/scd_fast.toml` and `signoff/scd_fast_m1.toml`.
 
 ## Documents
 
 | document | contents |
 |---|---|
-| `doc/specification.rst` | function, structure, floorplan, budgets, the ECO and the speed grade |
-| `doc/interface.rst` | ports, registers of both revisions and resets |
+| `doc/specification.rst` | function, structure, floorplan, budgets, the ECO, the speed grade, its spare cells and the metal-only ECO |
+| `doc/interface.rst` | ports, registers of every level and resets |
 | `doc/floorplan_notes.rst` | outline, slots, grid, scan, clock tree and routing |
 | `doc/verification.rst` | testbench runs, coverage, mutants and own checks |
 | `doc/design_review.rst` | review findings and the tests that cover them |
-| `doc/integration.rst` | what the top level provides and gets, and the revisions |
-| `doc/closure.rst` | final figures of both revisions, exceptions, ECO counts |
-| `doc/release_notes.rst` | releases 1.0 and 1.1 |
+| `doc/integration.rst` | what the top level provides and gets, the levels and the spare-cell plan |
+| `doc/closure.rst` | final figures of every level, exceptions, ECO counts, spare cells |
+| `doc/release_notes.rst` | releases 1.0, 1.1 and 1.2 |
 | `runs/` | run table, run records and pictures |
