@@ -38,6 +38,7 @@ set pins_clear_of_edge_macros 1
 # its slot, though its logic spills west
 #
 # Groups at the cone's median cost the speed grade's soft output about 17 ps
-# on average over three placements, and about 5 ps at its edge.
+# on average over three placements; at its edge they cost the soft output
+# 12 ps and the recursions about 5 ps.
 set spare_soft_output_place edge
 set spare_targets_in_slot 1

@@ -1049,9 +1049,10 @@ and a metal-only ECO*): the same kinds and the same 72 groups of 16 spares
 and a tie, between 1% and 2% of the cells, counted in the 68%, with every
 port register within 25 um of each kind. Each soft-output group stands at the
 outer edge of its half of the soft-output cells instead of at their median,
-because groups in the middle of that cone cost the speed grade about 17 ps
-of setup on average and about 5 ps at its edge (closure record, section
-*Spare groups and setup*). Engine 0's groups are kept inside its slot,
+because groups in the middle of that cone cost the speed grade's soft
+output about 17 ps of setup on average over three placements, and at its edge
+12 ps on the soft output and about 5 ps on the recursions (closure record,
+section *Spare groups and setup*). Engine 0's groups are kept inside its slot,
 although its logic spills into the west end.
 
 Limits and attempts
