@@ -12,4 +12,5 @@ include fast/fast.mk
 include compact/compact.mk
 include fast_m1/fast_m1.mk
 include fast_m1/layout.mk
+include compact_m1/compact_m1.mk
 include signoff.mk

@@ -9,7 +9,7 @@ import sys
 import tempfile
 
 SOURCES = ["rtl", "sim", "tb", "flow", "tools", "scripts", "checks", "tests", "constraints",
-           "signoff", "eco", "fast", "fast_m1", "compact", "Makefile", "ci.mk", "signoff.mk", "design.json"]
+           "signoff", "eco", "fast", "fast_m1", "compact", "compact_m1", "Makefile", "ci.mk", "signoff.mk", "design.json"]
 FAST_PERIOD_NS = 0.769
 
 # What each level changes in the base's sources: its clock and constraints

@@ -531,6 +531,87 @@ class ConeWriter:
         return self.names[net]
 
 
+def rectify(base, base_sig, new_sig, patch, targets, base_points, new_points, limit):
+    """Single-net substitutions that carry changed endpoints over
+
+    Where a change enters the logic at one net (a request that a new condition
+    now also holds back), feeding that net's loads from the new function
+    mends every endpoint behind it, where copying each endpoint's cone would
+    build the logic behind the net again. Returns the rewired pins and the
+    endpoints that still differ."""
+    mask = base_sig.mask
+    by_net = {}
+    for point, net in base_points.items():
+        by_net.setdefault(net, []).append(point)
+
+    def cone_of(netlist, nets):
+        seen = set()
+        stack = list(nets)
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            driver = netlist.driver.get(net)
+            if driver and netlist.kind(driver[0]) == "logic":
+                cell = netlist.cells[driver[0]]
+                stack += [n for p, n in netlist.pins[driver[0]].items() if not netlist.is_output(cell, p)]
+        return seen
+
+    def unknown(value):
+        return value not in patch.index and (~value & mask) not in patch.index
+
+    moves = []
+    remaining = [point for point in targets if base_sig.get(base_points[point]) != new_sig.get(new_points[point])]
+    while remaining:
+        fresh = sorted(net for net in cone_of(patch.new, [new_points[p] for p in remaining])
+                       if patch.new.driver.get(net) and patch.new.kind(patch.new.driver[net][0]) == "logic"
+                       and patch.trusted(new_sig.get(net)) and unknown(new_sig.get(net)))
+        olds = sorted(net for net in cone_of(base, [base_points[p] for p in remaining])
+                      if base.driver.get(net) and base.kind(base.driver[net][0]) == "logic")
+        best = None
+        for net in fresh:
+            value = new_sig.get(net)
+            for old in olds:
+                distance = bin(base_sig.get(old) ^ value).count("1")
+                if distance == 0 or distance > limit:
+                    continue
+                downstream = marked_nets(base, [old], set()) - {old}
+                trial = Signatures(base, base_sig.width, base_sig.held)
+                trial.value = {key: item for key, item in base_sig.value.items() if key not in downstream}
+                trial.value[old] = value
+                points = [point for down in downstream | {old} for point in by_net.get(down, [])]
+                fixed = [point for point in points if point in remaining
+                         and trial.get(base_points[point]) == new_sig.get(new_points[point])]
+                broken = [point for point in points if point not in remaining
+                          and trial.get(base_points[point]) != base_sig.get(base_points[point])
+                          and (point not in new_points
+                               or trial.get(base_points[point]) != new_sig.get(new_points[point]))]
+                if fixed and not broken and (best is None or len(fixed) > len(best[2])):
+                    best = (net, old, fixed)
+        if best is None:
+            break
+        net, old, fixed = best
+        print(f"eco patch: driving the loads of {old} from the new {net} mends {len(fixed)} endpoints")
+        target = patch.resolve(net)
+        loads = list(base.loads.get(old, []))
+        for inst, pin in loads:
+            moves.append((inst, pin, target))
+            base.pins[inst][pin] = target
+        base.loads[old] = []
+        base.loads.setdefault(target, []).extend(loads)
+        downstream = marked_nets(base, [target], set()) - {target}
+        base_sig.value = {key: item for key, item in base_sig.value.items() if key not in downstream}
+        base_sig.value[target] = new_sig.get(net)
+        for key in downstream:
+            base_sig.get(key)
+        patch.resolved = {key: item for key, item in patch.resolved.items() if item not in downstream}
+        patch.index = {}
+        patch.build_index()
+        remaining = [point for point in remaining if base_sig.get(base_points[point]) != new_sig.get(new_points[point])]
+    return moves, remaining
+
+
 def exact_changes(base, new, base_sig, new_sig, points, base_points, new_points, work):
     """Endpoints among points whose base and new functions differ, by a proof."""
     if not points:
@@ -579,6 +660,8 @@ def main():
     parser.add_argument("--min-ones", type=int, default=512)
     parser.add_argument("--hold", nargs="*", default=["scan_en=0", "scan_mode=0"])
     parser.add_argument("--work", required=True, help="folder for the proof")
+    parser.add_argument("--rectify", nargs="*", default=[],
+                        help="instance prefixes whose changed endpoints are first mended by single-net substitutions")
     parser.add_argument("--substitute", nargs="*", default=[],
                         help="NEW=BASE: new nets named PREFIX.NEW[i] take the place of base registers PREFIX.BASE[i]")
     args = parser.parse_args()
@@ -664,7 +747,15 @@ def main():
     rewire = []
     for net, register in sorted(substitutions.items()):
         rewire += patch.substitute(net, register)
-    for point in changed:
+    kept = changed
+    if args.rectify:
+        targets = [point for point in changed if point.startswith(tuple(args.rectify))]
+        moves, left = rectify(base, base_sig, new_sig, patch, targets, base_points, new_points, args.width // 16)
+        rewire += moves
+        kept = [point for point in changed if point not in targets or point in left]
+        print(f"eco patch: {len(targets) - len(left)} of {len(targets)} endpoints mended by "
+              f"{len({target for _, _, target in moves})} substitutions")
+    for point in kept:
         target = patch.resolve(new_points[point])
         if "/" not in point:
             fail(f"output port {point} changed, which the patch does not rewire")

@@ -1,0 +1,102 @@
+# Metal-only scaling on the compact derivative: the level scd_compact_m1
+#
+# The variant RTL is the functional ECO's patch with the scaler moved ahead
+# of the second a-priori register (compact_m1/rtl.patch, applied after the
+# functional ECO's patches to a copy of the sources). The layout is a
+# metal-only change of the derivative's routed database.
+
+CM1_DIR := build/compact_m1
+CM1_SRC := $(CM1_DIR)/src
+CM1_PATCHES := eco/rtl.patch eco/bench.patch compact_m1/rtl.patch $(wildcard compact_m1/bench.patch)
+CM1_DESIGN := $(CM1_DIR)/design.json
+CM1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CM1_DESIGN)"))["files"]))' 2>/dev/null)
+CM1_SYNTH_DIR := $(CM1_DIR)/synth
+CM1_SYNTH := $(CM1_SYNTH_DIR)/scd.v
+
+.PHONY: cm1-src cm1-synth
+
+cm1-src: $(CM1_DESIGN)
+cm1-synth: $(CM1_SYNTH)
+
+# Apply the patches to a copy of the base sources
+$(CM1_DIR)/keys/src.key: KEY_DIR := $(CM1_DIR)/keys
+$(CM1_DIR)/keys/src.key: FORCE
+	$(call content_key,$@,$(CM1_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard sim/*.sv) eco/eco_design.py)
+
+$(CM1_DESIGN): $(CM1_DIR)/keys/src.key
+	@rm -rf $(CM1_SRC) && mkdir -p $(CM1_SRC)
+	cp -r rtl tb sim design.json $(CM1_SRC)/
+	@for patch in $(CM1_PATCHES); do echo "applying $$patch"; patch -p1 -s -d $(CM1_SRC) < $$patch || exit 1; done
+	python3 eco/eco_design.py $(CM1_SRC)/design.json $(CM1_SRC) > $@
+
+# The level's own synthesis of the variant RTL, the equivalence reference,
+# with the base's settings and constraints; registers are kept as written
+$(CM1_DIR)/keys/synth.key: KEY_DIR := $(CM1_DIR)/keys
+$(CM1_DIR)/keys/synth.key: $(CM1_DESIGN) FORCE
+	$(call content_key,$@,$(CM1_DESIGN) $(CM1_RTL) $(CONSTRAINTS) tools/synth.tcl flow/settings.tcl)
+
+$(CM1_SYNTH): $(CM1_DIR)/keys/synth.key
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) $(@D) constraints/scd_func.sdc $(DESIGN_TOP) $(CM1_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	python3 scripts/netlist_census.py $@ | tee $(@D)/reports/census.txt
+
+# Find the changed logic against the derivative's final netlist
+#
+# The register port's changed endpoints are first mended where the change
+# enters its logic, because copying each endpoint's cone would need more
+# and-or cells than the west end's groups hold.
+CM1_FLOW := $(CM1_DIR)/flow
+CM1_BASE := $(COMPACT_FLOW)/final
+CM1_FUNCTION_PATCH := $(CM1_FLOW)/function_patch.tcl
+CM1_PATCH := $(CM1_FLOW)/patch.tcl
+CM1_FINAL_DEF := $(CM1_FLOW)/final/scd.def
+CM1_FINAL_GDS := $(CM1_FLOW)/final/scd.gds
+CM1_THREADS ?= 8
+
+.PHONY: cm1-function-patch cm1-plan cm1-patch cm1-layout
+
+cm1-function-patch: $(CM1_FUNCTION_PATCH)
+cm1-patch: $(CM1_PATCH)
+cm1-layout: $(CM1_FINAL_GDS)
+
+$(CM1_DIR)/keys/function_patch.key: KEY_DIR := $(CM1_DIR)/keys
+$(CM1_DIR)/keys/function_patch.key: $(CM1_SYNTH) compact-final FORCE
+	$(call content_key,$@,$(CM1_SYNTH) $(CM1_BASE)/scd.v scripts/eco_patch.py)
+
+$(CM1_FUNCTION_PATCH): $(CM1_DIR)/keys/function_patch.key
+	@mkdir -p $(CM1_FLOW)/reports
+	python3 scripts/eco_patch.py --base $(CM1_BASE)/scd.v --new $(CM1_SYNTH) --liberty $(ECO_LIBERTY) \
+	  --rectify u_regport. u_scheduler. --work $(CM1_FLOW)/proof --out $@ --report $(CM1_FLOW)/reports/function_patch.txt
+
+# Map the change onto the spare kinds, count it by slot against the free
+# spares, and only then take spares, clock leaves and chain places
+cm1-plan: $(CM1_FUNCTION_PATCH)
+	python3 compact_m1/metal_eco.py --netlist $(CM1_BASE)/scd.v --def $(CM1_BASE)/scd.def --patch $(CM1_FUNCTION_PATCH) \
+	  --liberty $(ECO_LIBERTY) --work $(CM1_FLOW)/mapping --out $(CM1_FLOW)/plan_only.tcl \
+	  --report $(CM1_FLOW)/reports/plan.txt --used $(CM1_FLOW)/reports/plan_used.tsv --plan-only
+
+$(CM1_DIR)/keys/patch.key: KEY_DIR := $(CM1_DIR)/keys
+$(CM1_DIR)/keys/patch.key: $(CM1_FUNCTION_PATCH) FORCE
+	$(call content_key,$@,$(CM1_FUNCTION_PATCH) $(CM1_BASE)/scd.v $(CM1_BASE)/scd.def compact_m1/metal_eco.py \
+	  fast_m1/metal_eco.py scripts/eco_patch.py)
+
+$(CM1_PATCH): $(CM1_DIR)/keys/patch.key
+	python3 compact_m1/metal_eco.py --netlist $(CM1_BASE)/scd.v --def $(CM1_BASE)/scd.def --patch $(CM1_FUNCTION_PATCH) \
+	  --liberty $(ECO_LIBERTY) --work $(CM1_FLOW)/mapping --out $@ \
+	  --report $(CM1_FLOW)/reports/spares.txt --used $(CM1_FLOW)/reports/spares_used.tsv
+
+# Connect and route the spares, with every cell locked
+$(CM1_DIR)/keys/layout.key: KEY_DIR := $(CM1_DIR)/keys
+$(CM1_DIR)/keys/layout.key: $(CM1_PATCH) compact-tree FORCE
+	$(call content_key,$@,$(CM1_PATCH) $(CM1_BASE)/scd.def compact_m1/metal_eco.tcl \
+	  $(addprefix $(COMPACT_TREE)/,$(LAYOUT_COMMON) tools/wiring_faults.tcl))
+
+$(CM1_FINAL_DEF): $(CM1_DIR)/keys/layout.key
+	@mkdir -p $(CM1_FLOW)
+	(cd $(COMPACT_TREE) && FLOW_THREADS=$(CM1_THREADS) FLOW_BUILD=$(abspath $(CM1_FLOW)) M1_BASE=$(abspath $(CM1_BASE)) \
+	  M1_PATCH=$(abspath $(CM1_PATCH)) $(PLACE_AND_ROUTE) $(abspath compact_m1/metal_eco.tcl)) \
+	  > $(CM1_FLOW)/eco.log 2>&1 || { tail -20 $(CM1_FLOW)/eco.log; exit 1; }
+	@cat $(CM1_FLOW)/reports/m1_summary.txt
+
+$(CM1_FINAL_GDS): $(CM1_FINAL_DEF)
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(CM1_FINAL_DEF) -rd gds_file=$@ > $(CM1_FLOW)/stream_gds.log 2>&1 || { tail -20 $(CM1_FLOW)/stream_gds.log; exit 1; }
