@@ -1093,3 +1093,155 @@ Checks
 Each of the first three is seen to fail on a bad input: an output buffer
 moved against bank B, a die 40 um wider, and a reset pin moved down the west
 edge.
+
+Metal-only scaling on the compact derivative
+--------------------------------------------
+
+The level ``scd_compact_m1`` gives the compact derivative the a-priori
+scaling of the functional ECO as a metal-only change of its routed database.
+The derivative's base layers go to tape-out as they are, so the change uses
+only its 72 spare groups and existing tie cells, and new wiring on M1 to M7.
+No cell is added, moved or resized, fill included, and the pins, the outline
+and the clock tree's cells and places stay.
+
+Function and variant RTL
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The function is that of ``scd_eco``: ``CTRL.SCALE``, its crossing into
+``clk_core``, the per-engine delay stages of payload bit 9, the pending and
+applied setting in the pass state, and revision 2 in ``ID``. Firmware sees
+exactly the registers of ``scd_eco`` (section *Functional ECO*).
+
+The spares cannot hold the scaler where ``scd_eco`` places it, behind the
+second a-priori register. A slot's four south groups hold 12 and-or cells,
+too few for a two-level table of ``trunc(3a/4)``, and an adder of spare cells
+is about seven levels deep, some 300 ps against the 375 ps that the
+derivative leaves at the second a-priori register. The RTL of the level is
+therefore a variant of the functional ECO's patch, applied after it to a copy
+of the sources (``compact_m1/rtl.patch``):
+
+- The scaler and its mux stand ahead of the second a-priori register, on the
+  path from the lane's port register, which has most of the cycle.
+- The mux is selected by ``scale_next``, the value that the pass setting
+  ``scale`` takes at the next edge (0 in reset, ``pending_scale`` at a pass
+  start, else ``scale``).
+- The second register then holds in cycle n what ``scd_eco`` forms behind it
+  in cycle n, and the a-priori node takes the register's output. Every port
+  is unchanged, cycle for cycle.
+
+The rest of the functional ECO's patch, the enable path included, stays as
+it is. The variant is compared with ``scd_eco``'s RTL by tracing every run of
+the functional ECO's patched bench in both simulators, at every port and
+cycle, with no port excepted. One further run sets the enable in HALT with no
+window in flight and then runs a pass, so that a delay stage that does not
+clock without a window would show.
+
+Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is found by comparing the level's own synthesis of the variant RTL
+with the derivative's final netlist on random patterns, as for the functional
+ECO, and each changed endpoint's logic is built from existing nets where one
+carries the same function. In the register port the change enters at one
+point, the serve condition that a ``CTRL`` write of a new enable now holds
+back. Its loads are moved to the new condition in place of copying the cones
+of the 20 registers behind it, which would need more and-or cells than the
+west end holds. The logic is then mapped, slot by slot, onto the spare kinds
+alone. Where a slot runs short of inverters, a NAND2 with joined inputs
+stands in.
+
+The count below is the mapping's, made before any wiring (``make cm1-plan``).
+Each slot's need is met by its own groups, with no group of another slot.
+
+====  ===  ===  =====  ====  ====  ===  ====  =====  =====  =====  ====  ====  =====
+slot  inv  buf  nand2  nor2  and2  or2  xor2  xnor2  aoi21  oai21  ao22  flop  total
+====  ===  ===  =====  ====  ====  ===  ====  =====  =====  =====  ====  ====  =====
+e0    10   0    11     4     9     2    0     4      4      3      6     8     61
+e1    10   0    7      3     7     6    0     3      7      5      5     7     60
+e2    10   0    6      3     8     6    0     3      8      5      5     6     60
+e3    8    0    6      3     7     4    0     4      7      5      4     5     53
+e4    8    0    4      5     10    4    0     4      4      3      6     4     52
+e5    9    0    4      6     7     3    0     4      7      6      4     3     53
+west  10   0    7      4     7     3    0     0      4      10     2     4     51
+====  ===  ===  =====  ====  ====  ===  ====  =====  =====  =====  ====  ====  =====
+
+A slot holds 10 of each kind (20 of NAND2, NOR2, XOR2 and XNOR2) and the
+west end 12 (24). Engine 0 uses 5 NAND2 as inverters. The 37 new registers
+are engine 0's 8 (``command_pass[9]``, four ``stage_scale`` stages,
+``payload_scale``, ``pending_scale`` and ``scale``), one stage fewer in each
+engine down to engine 5's 3, and the west end's 4 (``u_regport.scale``,
+``u_regport.request_payload[9]``, ``u_scheduler.held_payload[9]`` and
+``u_scheduler.command[9]``). Each takes a spare flop of its own slot.
+
+Each spare is taken nearest to its inputs, in order from the inputs, and a
+cell that drives a changed pin nearest to its inputs and loads together. An
+input net is taken from the nearest copy of its signal behind buffers and
+inverter pairs, and from ahead of the inverter or buffer that drives it, so
+that the mapping absorbs the inversion and no small cell of the layout gets
+new loads. An input fed from an input port takes its copy behind the base's
+hold buffers, so that the register port's new flops keep the port's hold
+margin.
+
+Clock leaves and scan chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A used spare flop joins an existing leaf net behind the same clock gate as
+the register that it implements, the nearest such leaf to the flop. Every
+new register is ungated in the RTL: the lane control's stages and the pass
+state on ``clk_core``, the register port's on ``clk_reg`` and the
+scheduler's on ``clk_core``. A stage on a gated datapath leaf would not
+clock while no window is in flight and would lose a ``CTRL`` write made in
+HALT, so no new register hangs behind an engine's datapath gate.
+
+Each new flop joins the scan chain just ahead of the register whose clock it
+shares, a register of its own module, by moving that register's scan input
+to the new flop's output. Registers that share one such neighbour are put in
+the chain one after another. The chains grow by 37 flops in all, and every
+chain stays within 10% of the mean length.
+
+Timing of the changed paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================================  ======================================
+path                                       budget at 833 ps (SS)
+=========================================  ======================================
+port register to second a-priori register  clock-to-output, about six spare
+                                           levels and the mux, under 700 ps
+pass start and reset to ``scale_next``     existing logic to about 600 ps, then
+to the mux select                          three spare levels
+delay stages, flop to flop                 one inverter, hold at FF over 10 ps
+``CTRL`` write to ``u_regport.scale``      ``clk_reg`` at 6.666 ns
+=========================================  ======================================
+
+Hold at FF is met by the wiring and the inverters between stages. Where a
+path falls under 10 ps, a spare buffer of the same slot is put in it. The
+reserve left at the second a-priori register after the change is the
+level's ECO-point figure, in place of the derivative's 300 ps goal, which a
+spent reserve cannot meet.
+
+Frozen comparison and checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command compares the final layout with the derivative's and
+keeps its ports, base layers, pins, pin order, outline and clock tree. The
+clock tree excepts exactly the used spare flops, as its new sinks, and a goal
+holds the cells added or moved to 0. The equivalence reference is this
+level's own synthesis of the variant RTL, which keeps every register as
+written, and ``[[retimed]]`` lists only what that synthesis moved.
+
+A used spare is held to every rule of an ordinary register:
+
+- The spare census counts the spares used by kind and slot and traces each
+  new sink's clock path to its gate.
+- The scan check compares the chain lengths with the stitch report plus the
+  planned insertions.
+- The flow check gives no used spare an exception from the clock and chain
+  rules.
+
+Each is seen to fail on a bad input: a used flop on a gated leaf, a used flop
+left off its chain and a used flop whose clock is still tied. The level is
+closed by sign-off under its limits (the derivative's, at 833 ps) with setup
+met at SS, hold of at least 10 ps at FF in both modes, skew of at most 60 ps
+and the port registers within 35 ps of the mean with the new sinks, SLVT at
+most 28%, IR drop at most 3% per rail, no router violation and every own
+check passing.
