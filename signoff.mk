@@ -35,9 +35,9 @@ views-level:
 views-m1: m1-layout
 	$(FAST_MAKE) views-level LEVEL_DIR=$(abspath $(M1_FLOW))
 
-views: views-base views-eco fast-views views-m1 compact-views
+views: views-base views-eco fast-views views-m1 compact-views views-cm1
 
-# Rebuild the five levels, run the sign-off command on each and the project's
+# Rebuild the six levels, run the sign-off command on each and the project's
 # own checks on every layout. The figures go to runs/signoff.csv.
 #
 # The base and the speed grade lay out side by side, with the speed grade on
@@ -51,6 +51,7 @@ signoff:
 	signoff run signoff/scd_fast.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/scd_fast || code=1; \
 	signoff run signoff/scd_fast_m1.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/scd_fast_m1 || code=1; \
 	signoff run signoff/scd_compact.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/scd_compact || code=1; \
+	signoff run signoff/scd_compact_m1.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/scd_compact_m1 || code=1; \
 	$(MAKE) signoff-own || code=1; \
 	exit $$code
 
@@ -61,6 +62,7 @@ signoff-own:
 	$(MAKE) fast-checks || code=1; \
 	$(MAKE) m1-checks || code=1; \
 	$(MAKE) compact-checks || code=1; \
+	$(MAKE) cm1-checks || code=1; \
 	exit $$code
 
 # The whole of make signoff with the command's release bars, under which an

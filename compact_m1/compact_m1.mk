@@ -100,3 +100,27 @@ $(CM1_FINAL_DEF): $(CM1_DIR)/keys/layout.key
 
 $(CM1_FINAL_GDS): $(CM1_FINAL_DEF)
 	klayout -zz -r flow/stream_gds.py -rd def_file=$(CM1_FINAL_DEF) -rd gds_file=$@ > $(CM1_FLOW)/stream_gds.log 2>&1 || { tail -20 $(CM1_FLOW)/stream_gds.log; exit 1; }
+
+# Prove the layout's netlist equal to the level's own synthesis of the
+# variant RTL
+.PHONY: check-equiv-cm1 views-cm1 cm1-checks ci-compact-m1
+check-equiv-cm1: $(CM1_FINAL_DEF)
+	$(EQUIVALENCE) $(CM1_FLOW)/final/scd.v --scan --design $(CM1_DESIGN) --synthesis $(CM1_SYNTH_DIR) \
+	  --work $(CM1_DIR)/checks/equiv
+
+# Hand-off views, with the derivative's constraints
+views-cm1: $(CM1_FINAL_GDS)
+	$(COMPACT_MAKE) views-level LEVEL_DIR=$(abspath $(CM1_FLOW))
+
+# Hold the clock tree's exceptions to exactly the used spare flops, and show
+# that the comparison fails on a configuration that leaves one out
+.PHONY: cm1-frozen-list cm1-frozen-list-fails
+cm1-frozen-list: $(CM1_PATCH)
+	python3 compact_m1/frozen_list.py --config signoff/scd_compact_m1.toml --used $(CM1_FLOW)/reports/spares_used.tsv
+
+cm1-frozen-list-fails: $(CM1_PATCH)
+	$(call bad_copy,tests/cases/cm1_flop_not_excepted.sed,signoff/scd_compact_m1.toml,$(CM1_DIR)/checks/frozen_list_fails/scd_compact_m1.toml)
+	$(call must_fail,$(CM1_DIR)/checks/frozen_list_fails/check.log,spare_e0_n1_flop is a used flop but not excepted,python3 compact_m1/frozen_list.py --config $(CM1_DIR)/checks/frozen_list_fails/scd_compact_m1.toml --used $(CM1_FLOW)/reports/spares_used.tsv)
+
+-include compact_m1/bench.mk
+-include compact_m1/checks.mk

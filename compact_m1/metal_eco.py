@@ -22,7 +22,8 @@ SPARE_MASTERS = {
     "oai21": "OAI21x1_ASAP7_75t_SL", "ao22": "AO22x1_ASAP7_75t_SL",
 }
 SCAN_ENABLE = "scan_en"
-REACH_UM = 60.0
+REACH_UM = 100.0
+SCAN_HOLD_UM = 20.0
 ENGINE_DELAY_PS = 250
 
 
@@ -549,23 +550,45 @@ def main():
         spare_pins.append((spare, "CLK", leaf))
         clock_notes[name] = (leaf, root)
 
-    # Put each flop into the chain just ahead of its register
+    # Put each flop into the chain just ahead of a register of its own module
+    # on the same clock root, the one that adds the least scan wiring
+    def module_of(name):
+        return name[:name.rindex(".", 0, name.index("$") if "$" in name else len(name)) + 1]
+
+    def source_place(net):
+        driver = final.driver.get(net)
+        return place_of(driver[0]) if driver else None
+
     scan_notes = {}
-    by_peer = defaultdict(list)
-    for flop in patch.flops:
-        by_peer[flop[5]].append(flop)
-    for peer, flops in sorted(by_peer.items()):
-        source = final.pins[peer].get("SI")
-        enable = final.pins[peer].get("SE")
-        if not source or not enable:
-            fail(f"the register {peer} has no scan input or enable")
-        for name, _, _, out, _, _ in flops:
-            spare = spare_of[name]
-            spare_pins.append((spare, "SI", source))
-            spare_pins.append((spare, "SE", enable))
-            scan_notes[name] = (source, peer)
-            source = out
-        rewire.append((peer, "SI", source))
+    taken = set()
+    for name, _, _, out, _, peer in patch.flops:
+        spare = spare_of[name]
+        prefix = module_of(name)
+        root = clock_notes[name][1]
+        best = None
+        for other, master in final.cells.items():
+            if not other.startswith(prefix) or other in taken or final.kind(other) != "register":
+                continue
+            pins = final.pins[other]
+            if "SI" not in pins or "CLK" not in pins or clocks.root(pins["CLK"]) != root:
+                continue
+            source = source_place(pins["SI"])
+            if source is None:
+                continue
+            cost = distance(source, place_of(spare)) + distance(place_of(spare), place_of(other))
+            if best is None or (cost, other) < best[:2]:
+                best = (cost, other)
+        if best is None:
+            fail(f"no register of {prefix} on {root} can take {name} into its chain")
+        neighbour = best[1]
+        taken.add(neighbour)
+        source = final.pins[neighbour]["SI"]
+        enable = final.pins[neighbour]["SE"]
+        spare_pins.append((spare, "SI", source))
+        spare_pins.append((spare, "SE", min(copies.of(enable), key=lambda item: (
+            distance(place_of(final.driver[item][0]), place_of(spare)) if item in final.driver else 1e9, item))))
+        rewire.append((neighbour, "SI", out))
+        scan_notes[name] = (source, neighbour)
 
     # Name the mapped nets and ports
     net_of = {}
@@ -671,6 +694,91 @@ def main():
         source, before = scan_notes[name]
         used.append((spare, "flop", region_of(name), name, leaf, root, before))
 
+    # Drive the far loads of every net whose new wiring spans more than the
+    # reach through a spare buffer of the load's slot, halfway, and give a
+    # buffer for hold to a scan input whose source stands beside its flop and
+    # to the data of a register that another clock's register feeds
+    repeaters = 0
+
+    def stand_in_buffer(region_name, point):
+        for kind, pins in (("buf", ("A", None)), ("and2", ("A", "B")), ("or2", ("A", "B"))):
+            if spares.count(region_name, kind):
+                return spares.take(region_name, kind, point), kind, pins
+        fail(f"no spare buffer or stand-in is left in region {region_name}")
+
+    def load_place(inst):
+        return place_of(inst)
+
+    # Find the new registers whose data come from another clock's register,
+    # where the two trees' insertion delays leave little hold
+    spare_driver = {net: inst for inst, pin, net in spare_pins if pin in ("Y", "QN")}
+    spare_inputs = defaultdict(list)
+    for inst, pin, net in spare_pins:
+        if pin not in ("Y", "QN", "CLK", "SE", "SI"):
+            spare_inputs[inst].append(net)
+    flop_root = {spare_of[name]: clock_notes[name][1] for name in spare_of}
+    crossing = set()
+    for spare, root in flop_root.items():
+        data = [net for inst, pin, net in spare_pins if inst == spare and pin == "D"][0]
+        stack, seen = [data], set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            inst = spare_driver.get(net)
+            if inst in flop_root:
+                source_root = flop_root[inst]
+            elif inst:
+                stack += spare_inputs[inst]
+                continue
+            else:
+                driver = final.driver.get(net)
+                if not driver or final.kind(driver[0]) != "register":
+                    continue
+                source_root = clocks.root(final.pins[driver[0]]["CLK"])
+            if source_root != root:
+                crossing.add(spare)
+    print(f"metal eco: {len(crossing)} new registers take data from another clock")
+
+    groups = defaultdict(list)
+    spans = Counter()
+    for rows in (spare_pins, rewire):
+        for inst, pin, net in rows:
+            if pin not in ("Y", "QN", "CLK", "SE") and driver_place(net) is not None:
+                spans[net] += distance(driver_place(net), load_place(inst))
+    for rows, is_spare in ((spare_pins, True), (rewire, False)):
+        for index, (inst, pin, net) in enumerate(rows):
+            if pin in ("Y", "QN", "CLK", "SE") or net in ("tie",):
+                continue
+            source = driver_place(net)
+            if source is None:
+                continue
+            length = distance(source, load_place(inst))
+            short_scan = (pin == "SI" and is_spare and length < SCAN_HOLD_UM) or (pin == "D" and inst in crossing)
+            if (spans[net] > REACH_UM and length > REACH_UM / 2) or short_scan:
+                region_name = spare_region(inst) if inst.startswith("spare_") else region_of(inst)
+                groups[(net, region_name, short_scan)].append((rows, index))
+    wanted = Counter(region_name for _, region_name, _ in groups)
+    print("metal eco: buffers wanted by slot " + ", ".join(f"{name} {count}" for name, count in sorted(wanted.items())))
+    for (net, region_name, short_scan), loads in sorted(groups.items(), key=lambda item: item[0][:2]):
+        points = [load_place(rows[index][0]) for rows, index in loads]
+        target = middle([driver_place(net), middle(points)]) if not short_scan else middle(points)
+        buffer, kind, pins = stand_in_buffer(region_name, target)
+        repeaters += 1
+        out = f"cm1_repeat_{repeaters}"
+        new_nets.add(out)
+        net_place[out] = place_of(buffer)
+        spare_pins.append((buffer, pins[0], net))
+        if pins[1]:
+            spare_pins.append((buffer, pins[1], net))
+        spare_pins.append((buffer, "Y", out))
+        for rows, index in loads:
+            inst, pin, _ = rows[index]
+            rows[index] = (inst, pin, out)
+        used.append((buffer, kind, region_name, "repeater" if not short_scan else "hold", "-", "-", "-"))
+    print(f"metal eco: {repeaters} spare buffers drive long connections or pad scan inputs")
+
     # Check the reach of every connection
     worst = 0.0
     for spare, pin, net in spare_pins:
@@ -685,7 +793,8 @@ def main():
     def quote(text):
         return "{" + text + "}"
 
-    endpoints = [(inst, pin) for inst, pin, _ in rewire] + [(spare_of[f[0]], "D") for f in patch.flops]
+    endpoints = ([(inst, pin) for inst, pin, _ in rewire] + [(spare_of[f[0]], "D") for f in patch.flops]
+                 + [(spare_of[f[0]], "SI") for f in patch.flops])
     lines = ["# Metal-only patch of scd_compact_m1, generated by compact_m1/metal_eco.py", ""]
     lines.append("set m1_nets {")
     lines += [f"    {quote(net)}" for net in sorted(new_nets - set(final.driver) - set(final.loads))]

@@ -531,85 +531,101 @@ class ConeWriter:
         return self.names[net]
 
 
-def rectify(base, base_sig, new_sig, patch, targets, base_points, new_points, limit):
+def prove_substitution(base, new, base_sig, new_sig, old, net, targets, base_points, new_points, work):
+    """Targets that equal the new netlist once the loads of a base net take a new net, by a proof"""
+    inputs = {}
+    new_writer = ConeWriter(new, new_sig, inputs, "new")
+    base_writer = ConeWriter(base, base_sig, inputs, "base")
+    base_writer.names[old] = new_writer.net(net)
+    outputs = []
+    for index, point in enumerate(targets):
+        outputs.append((f"d_{index}", base_writer.net(base_points[point]), new_writer.net(new_points[point])))
+    ports = sorted(inputs.values(), key=lambda name: int(name.split("_")[1]))
+    text = [f"module differ({', '.join(ports + [o[0] for o in outputs])});"]
+    text += [f"  input {name};" for name in ports]
+    text += [f"  output {o[0]};" for o in outputs]
+    text += new_writer.lines + base_writer.lines
+    text += [f"  assign {o[0]} = {o[1]} ^ {o[2]};" for o in outputs]
+    text.append("endmodule")
+    work = Path(work)
+    work.mkdir(parents=True, exist_ok=True)
+    (work / "substitution.v").write_text("\n".join(text) + "\n")
+    script = ["read_verilog substitution.v", "proc", "hierarchy -top differ"]
+    script += [f"sat -prove {o[0]} 0 differ" for o in outputs]
+    (work / "substitution.ys").write_text("\n".join(script) + "\n")
+    result = subprocess.run(["yosys", "-q", "-l", "substitution.log", "-s", "substitution.ys"], cwd=work,
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    log = (work / "substitution.log").read_text() if (work / "substitution.log").exists() else result.stdout
+    verdicts = re.findall(r"SAT proof finished - (?:no )?model found: (SUCCESS|FAIL)!", log)
+    if len(verdicts) != len(targets):
+        fail(f"the proof of a substitution gave {len(verdicts)} verdicts for {len(targets)} endpoints; see {work}")
+    return [point for point, verdict in zip(targets, verdicts) if verdict == "SUCCESS"]
+
+
+def rectify(base, new, base_sig, new_sig, patch, targets, base_points, new_points, work):
     """Single-net substitutions that carry changed endpoints over
 
     Where a change enters the logic at one net (a request that a new condition
     now also holds back), feeding that net's loads from the new function
     mends every endpoint behind it, where copying each endpoint's cone would
-    build the logic behind the net again. Returns the rewired pins and the
-    endpoints that still differ."""
-    mask = base_sig.mask
-    by_net = {}
-    for point, net in base_points.items():
-        by_net.setdefault(net, []).append(point)
+    build the logic behind the net again. Random patterns rarely reach such a
+    condition, so a candidate is a new net that depends on a new register and
+    matches a base net on every pattern, and it is taken only where a proof
+    shows the endpoints equal. Returns the rewired pins and the endpoints
+    left to copy."""
+    if not targets:
+        return [], []
 
-    def cone_of(netlist, nets):
-        seen = set()
-        stack = list(nets)
-        while stack:
-            net = stack.pop()
-            if net in seen:
-                continue
-            seen.add(net)
-            driver = netlist.driver.get(net)
-            if driver and netlist.kind(driver[0]) == "logic":
-                cell = netlist.cells[driver[0]]
-                stack += [n for p, n in netlist.pins[driver[0]].items() if not netlist.is_output(cell, p)]
-        return seen
-
-    def unknown(value):
-        return value not in patch.index and (~value & mask) not in patch.index
-
-    moves = []
-    remaining = [point for point in targets if base_sig.get(base_points[point]) != new_sig.get(new_points[point])]
-    while remaining:
-        fresh = sorted(net for net in cone_of(patch.new, [new_points[p] for p in remaining])
-                       if patch.new.driver.get(net) and patch.new.kind(patch.new.driver[net][0]) == "logic"
-                       and patch.trusted(new_sig.get(net)) and unknown(new_sig.get(net)))
-        olds = sorted(net for net in cone_of(base, [base_points[p] for p in remaining])
-                      if base.driver.get(net) and base.kind(base.driver[net][0]) == "logic")
-        best = None
-        for net in fresh:
-            value = new_sig.get(net)
-            for old in olds:
-                distance = bin(base_sig.get(old) ^ value).count("1")
-                if distance == 0 or distance > limit:
+    # Order the candidates by their distance from the new registers
+    level = {}
+    sources = [net for name in new.cells if new.kind(name) == "register" and name not in base.cells
+               for pin, net in new.pins[name].items() if new.is_output(new.cells[name], pin)]
+    frontier = list(sources)
+    for net in frontier:
+        level[net] = 0
+    while frontier:
+        following = []
+        for net in frontier:
+            for name, pin in new.loads.get(net, []):
+                if new.kind(name) != "logic":
                     continue
-                downstream = marked_nets(base, [old], set()) - {old}
-                trial = Signatures(base, base_sig.width, base_sig.held)
-                trial.value = {key: item for key, item in base_sig.value.items() if key not in downstream}
-                trial.value[old] = value
-                points = [point for down in downstream | {old} for point in by_net.get(down, [])]
-                fixed = [point for point in points if point in remaining
-                         and trial.get(base_points[point]) == new_sig.get(new_points[point])]
-                broken = [point for point in points if point not in remaining
-                          and trial.get(base_points[point]) != base_sig.get(base_points[point])
-                          and (point not in new_points
-                               or trial.get(base_points[point]) != new_sig.get(new_points[point]))]
-                if fixed and not broken and (best is None or len(fixed) > len(best[2])):
-                    best = (net, old, fixed)
-        if best is None:
+                cell = new.cells[name]
+                for out_pin, out_net in new.pins[name].items():
+                    if new.is_output(cell, out_pin) and out_net not in level:
+                        level[out_net] = level[net] + 1
+                        following.append(out_net)
+        frontier = following
+    candidates = []
+    for net, depth in level.items():
+        if depth == 0 or net not in patch.marked:
+            continue
+        value = new_sig.get(net)
+        if value in patch.index and patch.trusted(value):
+            candidates.append((depth, net, patch.index[value][1]))
+    candidates.sort()
+    print(f"eco patch: {len(candidates)} candidate substitutions for {len(targets)} endpoints")
+
+    best = None
+    for attempt, (depth, net, old) in enumerate(candidates[:40]):
+        mended = prove_substitution(base, new, base_sig, new_sig, old, net, targets, base_points, new_points,
+                                    Path(work) / f"substitution_{attempt}")
+        if mended and (best is None or len(mended) > len(best[2])):
+            best = (net, old, mended)
+        if best and len(best[2]) == len(targets):
             break
-        net, old, fixed = best
-        print(f"eco patch: driving the loads of {old} from the new {net} mends {len(fixed)} endpoints")
-        target = patch.resolve(net)
-        loads = list(base.loads.get(old, []))
-        for inst, pin in loads:
-            moves.append((inst, pin, target))
-            base.pins[inst][pin] = target
-        base.loads[old] = []
-        base.loads.setdefault(target, []).extend(loads)
-        downstream = marked_nets(base, [target], set()) - {target}
-        base_sig.value = {key: item for key, item in base_sig.value.items() if key not in downstream}
-        base_sig.value[target] = new_sig.get(net)
-        for key in downstream:
-            base_sig.get(key)
-        patch.resolved = {key: item for key, item in patch.resolved.items() if item not in downstream}
-        patch.index = {}
-        patch.build_index()
-        remaining = [point for point in remaining if base_sig.get(base_points[point]) != new_sig.get(new_points[point])]
-    return moves, remaining
+    if best is None:
+        return [], targets
+    net, old, mended = best
+    print(f"eco patch: driving the loads of {old} from the new {net} mends {len(mended)} of {len(targets)} endpoints")
+    target = patch.resolve(net)
+    moves = [(inst, pin, target) for inst, pin in base.loads.get(old, [])]
+
+    # Keep the nets behind the substitution out of later reuse, since they
+    # now carry the new function
+    behind = marked_nets(base, [old], set())
+    patch.index = {value: item for value, item in patch.index.items() if item[1] not in behind}
+    patch.resolved = {key: item for key, item in patch.resolved.items() if item not in behind}
+    return moves, [point for point in targets if point not in mended]
 
 
 def exact_changes(base, new, base_sig, new_sig, points, base_points, new_points, work):
@@ -750,7 +766,7 @@ def main():
     kept = changed
     if args.rectify:
         targets = [point for point in changed if point.startswith(tuple(args.rectify))]
-        moves, left = rectify(base, base_sig, new_sig, patch, targets, base_points, new_points, args.width // 16)
+        moves, left = rectify(base, new, base_sig, new_sig, patch, targets, base_points, new_points, args.work)
         rewire += moves
         kept = [point for point in changed if point not in targets or point in left]
         print(f"eco patch: {len(targets) - len(left)} of {len(targets)} endpoints mended by "

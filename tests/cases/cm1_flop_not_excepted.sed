@@ -1,0 +1,1 @@
+s/"spare_e0_n1_flop", //
