@@ -71,6 +71,23 @@ def drop_scan_output(netlist_text):
     return header + ");" + declarations + body[2:]
 
 
+def rename_instances(netlist_text, table):
+    """Netlist text with instances given the names that the reference uses
+
+    A metal-only change makes spare cells into new registers, which keep the
+    spares' names in the layout, so the proof pairs them by these names."""
+    renames = [line.split() for line in table.read_text().splitlines() if line.strip()]
+    if not renames or any(len(pair) != 2 for pair in renames):
+        fail(f"{table} holds no renames, or a line that is not two names")
+    for old, new in renames:
+        pattern = re.compile(rf"(^\s*\w+\s+){re.escape(old)}(\s*\()", re.M)
+        if len(pattern.findall(netlist_text)) != 1:
+            fail(f"instance {old} of {table} is not in the netlist exactly once")
+        netlist_text = pattern.sub(lambda match: f"{match.group(1)}\\{new} {match.group(2)}", netlist_text)
+    print(f"renamed {len(renames)} instances from {table}")
+    return netlist_text
+
+
 def main():
     parser = argparse.ArgumentParser(description="Prove a netlist of the flow equal to the RTL")
     parser.add_argument("netlist")
@@ -79,6 +96,7 @@ def main():
     parser.add_argument("--scan", action="store_true", help="the netlist has stitched scan chains")
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget in seconds")
     parser.add_argument("--design", default="design.json", help="design description that lists the RTL")
+    parser.add_argument("--rename", help="file of instance renames, a netlist name and a reference name a line")
     options = parser.parse_args()
 
     design = json.loads((ROOT / options.design).read_text())
@@ -119,6 +137,8 @@ def main():
     # Copy the netlist, without the scan output where chains are stitched
     candidate = inputs / "netlist.v"
     text = netlist.read_text()
+    if options.rename:
+        text = rename_instances(text, Path(options.rename))
     candidate.write_text(drop_scan_output(text) if options.scan else text)
 
     # Write the job
