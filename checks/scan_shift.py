@@ -5,6 +5,7 @@ import argparse
 import random
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -23,6 +24,7 @@ SCAN_MUX = re.compile(r"^AO22")
 OUTPUT_GATE = re.compile(r"^AND2")
 SEARCH_DEPTH = 16
 SPARE = re.compile(r"^spare_")
+TIE_NET = re.compile(r"^spare_(e\d|s)_n\d+_tie_low")
 
 
 def next_element(netlist, net, chain):
@@ -94,14 +96,43 @@ def trace_chain(netlist, chain):
 
 
 def read_report(path):
+    """Length of each chain in the stitch report, and the chain of each flop"""
     if not Path(path).is_file():
         fail(f"no chain report at {path}")
     lengths = {}
+    members = {}
+    chain = None
     for line in Path(path).read_text().splitlines():
         match = re.match(r"^chain (\d+) length (\d+)", line)
         if match:
-            lengths[int(match.group(1))] = int(match.group(2))
-    return lengths
+            chain = int(match.group(1))
+            lengths[chain] = int(match.group(2))
+        elif line.startswith(" ") and line.strip() and chain is not None:
+            members[line.strip().replace("\\", "")] = chain
+    return lengths, members
+
+
+def read_insertions(path):
+    """Used spare flops of a metal-only change and the register that each was chained ahead of"""
+    if not Path(path).is_file():
+        fail(f"no table of used spares at {path}")
+    lines = Path(path).read_text().splitlines()
+    header = lines[0].split("\t") if lines else []
+    if "chain_before" not in header:
+        fail(f"{path} has no column chain_before")
+    rows = [dict(zip(header, line.split("\t"))) for line in lines[1:] if line.strip()]
+    return {row["spare"]: row["chain_before"] for row in rows if row.get("kind") == "flop"}
+
+
+def spare_in_use(netlist, name):
+    """A spare flop that drives a load or has an input off its tie net"""
+    for pin, net in netlist.pins[name].items():
+        if pin in ("Q", "QN"):
+            if any(load != (name, pin) for load in netlist.loads.get(net, [])):
+                return True
+        elif not TIE_NET.match(net):
+            return True
+    return False
 
 
 def write_bench(work_dir, cycles):
@@ -164,6 +195,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--work", required=True, help="work folder outside the repository")
     parser.add_argument("--chain-report", help="chain report of the stitch, to compare lengths")
+    parser.add_argument("--insertions", help="table of used spares of a metal-only change, whose flops the chains must hold")
     parser.add_argument("--seed", type=int, default=1)
     options = parser.parse_args()
 
@@ -182,15 +214,28 @@ def main():
             print(f"chain {chain}: {broken}")
             failures.append(broken)
 
+    # Hold used spare flops to the chains like every other scan flop
+    insertions = read_insertions(options.insertions) if options.insertions else {}
     on_chains = {name for flops, _, _, _ in chains for name in flops}
     scan_flops = {name for name, cell in netlist.cells.items() if FLOP.match(cell) and not SPARE.match(name)}
     spare_flops = [name for name, cell in netlist.cells.items() if FLOP.match(cell) and SPARE.match(name)]
-    if spare_flops:
-        print(f"spare flops kept off the chains: {len(spare_flops)}")
+    used_spares = sorted({name for name in spare_flops if spare_in_use(netlist, name)} | set(insertions))
+    kept_off = [name for name in spare_flops if name not in used_spares]
+    if kept_off:
+        print(f"spare flops kept off the chains: {len(kept_off)}")
+    if used_spares:
+        print(f"used spare flops, held to the chains: {len(used_spares)}")
     plain_flops = sorted(name for name, cell in netlist.cells.items() if PLAIN_FLOP.match(cell) and name not in on_chains)
     off_chains = sorted(scan_flops - on_chains)
     if off_chains:
         failures.append(f"{len(off_chains)} scan flops on no chain, such as {off_chains[0]}")
+    for name in used_spares:
+        if name not in netlist.cells:
+            failures.append(f"used spare flop {name} is not in the netlist")
+        elif name not in on_chains:
+            failures.append(f"used spare flop {name} is on no chain")
+        elif name not in insertions and options.insertions:
+            failures.append(f"spare flop {name} is in use but not in the table of insertions")
     if plain_flops:
         print(f"flops on no chain: {len(plain_flops)} ({', '.join(plain_flops[:4])})")
 
@@ -201,10 +246,37 @@ def main():
     if spread > BALANCE_LIMIT:
         failures.append(f"chains out of balance by {100 * spread:.1f}%")
     if options.chain_report:
-        reported = read_report(options.chain_report)
+        reported, members = read_report(options.chain_report)
+        planned = Counter()
+        for name, before in sorted(insertions.items()):
+            if before not in members:
+                failures.append(f"{name} was planned ahead of {before}, which is on no chain of the report")
+            else:
+                planned[members[before]] += 1
+        if insertions:
+            print("chain  report  planned  expected  traced")
         for chain, length in enumerate(lengths):
-            if reported.get(chain) != length:
+            expected = reported[chain] + planned[chain] if chain in reported else None
+            if insertions:
+                print(f"{chain:>5}{reported.get(chain, '-'):>8}{planned[chain]:>9}{str(expected):>10}{length:>8}")
+            if expected == length:
+                continue
+            if insertions:
+                failures.append(f"chain {chain} has {length} flops, not the {expected} of the chain report's {reported.get(chain)} "
+                                f"and {planned[chain]} planned insertions")
+            else:
                 failures.append(f"chain {chain} has {length} flops, the chain report {reported.get(chain)}")
+
+    # Find each inserted flop just ahead of its planned neighbour
+    place = {name: (chain, index) for chain, (flops, _, _, _) in enumerate(chains) for index, name in enumerate(flops)}
+    for name, before in sorted(insertions.items()):
+        if name not in place or before not in place:
+            continue
+        chain, index = place[name]
+        other, ahead = place[before]
+        between = chains[chain][0][index + 1:ahead]
+        if other != chain or ahead < index or any(insertions.get(flop) != before for flop in between):
+            failures.append(f"{name} is not just ahead of {before} (chain {chain} place {index}, chain {other} place {ahead})")
 
     # Shift a random pattern through all chains at once
     cycles = max(lengths) + EXTRA_BITS
@@ -246,6 +318,8 @@ def main():
             print(f"FAIL: {failure}")
         sys.exit(1)
     print(f"PASS: {CHAINS} chains shift, {min(lengths)} to {max(lengths)} flops, spread {100 * spread:.1f}%")
+    if insertions:
+        print(f"PASS: {len(insertions)} used spare flops, each on the chain just ahead of its planned neighbour")
 
 
 if __name__ == "__main__":

@@ -7,6 +7,9 @@ import re
 import sys
 import tomllib
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "checks"))
+from gate_netlist import Netlist  # noqa: E402
+
 SCENES = ("func_slow", "func_fast", "shift_slow", "shift_fast")
 
 # Each check, the pending keys that excuse it, and what it reads
@@ -19,7 +22,19 @@ CHECKS = {
     "router_drc": ("flow_router_drc", "scd:routing"),
     "setup_slack": ("flow_setup_slack", "scd:slack"),
     "hold_slack": ("flow_hold_slack", "scd:slack"),
+    "spare_flops": ("flow_spare_flops",),
 }
+
+SPARE_FLOP = re.compile(r"^spare_(e\d|s)_n\d+_flop$")
+TIE_NET = re.compile(r"^spare_(e\d|s)_n\d+_tie_low")
+PASS_THROUGH = re.compile(r"^(BUF|CKINV|INV|HB)")
+CLOCK_GATE = re.compile(r"^ICG")
+OUTPUT_PINS = ("Y", "Q", "QN", "GCLK")
+CLOCK_PORTS = ("clk_core", "clk_reg")
+SCAN_ENABLE = "scan_en"
+SCAN_CHAINS = 12
+SEARCH_DEPTH = 16
+CLOCK_DEPTH = 64
 
 
 def read_pending(path):
@@ -106,6 +121,96 @@ def worst_slacks(path):
     return slacks
 
 
+class Connections:
+    """Drivers and loads of a gate netlist"""
+
+    def __init__(self, path):
+        self.netlist = Netlist(path)
+        self.scan_outputs = {self.netlist.port_net(f"scan_out[{chain}]") for chain in range(SCAN_CHAINS)}
+        self.driver = {}
+        for name, pins in self.netlist.pins.items():
+            for pin, net in pins.items():
+                if pin in OUTPUT_PINS:
+                    self.driver[net] = (name, pin)
+
+    def source(self, net):
+        """Port or cell at the top of a net's buffer chain, and whether it arrives inverted"""
+        inverted = False
+        for _ in range(CLOCK_DEPTH):
+            driver = self.driver.get(net)
+            if driver is None:
+                return net, inverted
+            master = self.netlist.cells[driver[0]]
+            if not PASS_THROUGH.match(master):
+                return driver[0], inverted
+            inverted ^= master.startswith(("INV", "CKINV"))
+            net = self.netlist.pins[driver[0]].get("A")
+        return None, inverted
+
+    def reaches_scan_input(self, net):
+        """Whether a net reaches a scan input, a lock-up latch or a scan output through buffers and inverters"""
+        frontier = [net]
+        for _ in range(SEARCH_DEPTH):
+            following = []
+            for current in frontier:
+                if current in self.scan_outputs:
+                    return True
+                for name, pin in self.netlist.loads.get(current, []):
+                    master = self.netlist.cells[name]
+                    if pin == "SI" or (master.startswith("DLL") and pin == "D"):
+                        return True
+                    if pin == "A" and (PASS_THROUGH.match(master) or name.startswith("scan_out_gate_")):
+                        following.append(self.netlist.pins[name].get("Y"))
+            frontier = [item for item in following if item]
+            if not frontier:
+                break
+        return False
+
+
+def read_used_table(path):
+    """Spare flops that the stage of a metal-only change took as registers"""
+    with open(path) as table:
+        lines = table.read().splitlines()
+    header = lines[0].split("\t") if lines else []
+    rows = [dict(zip(header, line.split("\t"))) for line in lines[1:] if line.strip()]
+    return {row["spare"] for row in rows if row.get("kind") == "flop"}
+
+
+def spare_flop_faults(connections, listed):
+    """Used spare flops, and each one's breaks of the clock and chain rules of a register"""
+    netlist = connections.netlist
+    used = set(listed)
+    for name in netlist.cells:
+        if not SPARE_FLOP.match(name):
+            continue
+        for pin, net in netlist.pins[name].items():
+            if pin in OUTPUT_PINS and any(load != (name, pin) for load in netlist.loads.get(net, [])):
+                used.add(name)
+    faults = []
+    for name in sorted(used):
+        pins = netlist.pins.get(name)
+        if pins is None:
+            faults.append(f"{name} is listed as used but not in the netlist")
+            continue
+        clock = pins.get("CLK")
+        source, inverted = connections.source(clock) if clock else (None, False)
+        if clock is None or TIE_NET.match(clock) or (source and TIE_NET.match(source)):
+            faults.append(f"{name} has its clock on {clock or 'no net'}")
+        elif source not in CLOCK_PORTS and not (source in netlist.cells and CLOCK_GATE.match(netlist.cells[source])):
+            faults.append(f"{name} is clocked from {source}, which is neither a clock port nor a clock gate")
+        elif inverted:
+            faults.append(f"{name} is clocked on the inverted {source}")
+        enable = pins.get("SE")
+        if enable is None or connections.source(enable) != (SCAN_ENABLE, False):
+            faults.append(f"{name} has its scan enable on {enable or 'no net'}, not on {SCAN_ENABLE}")
+        scan_input = pins.get("SI")
+        if scan_input is None or TIE_NET.match(scan_input):
+            faults.append(f"{name} has its scan input on {scan_input or 'no net'}")
+        if not any(connections.reaches_scan_input(pins[pin]) for pin in OUTPUT_PINS if pin in pins):
+            faults.append(f"{name} drives no scan input, so it is off its chain")
+    return used, faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reports", required=True, help="reports of the final database")
@@ -114,9 +219,36 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--sdc", default="constraints/scd_func.sdc")
     parser.add_argument("--config", default="signoff/scd.toml")
+    parser.add_argument("--netlist", help="final netlist, by default final/scd.v beside the reports")
+    parser.add_argument("--used-spares", help="table of used spares of a metal-only change, by default reports/spares_used.tsv beside the reports")
     args = parser.parse_args()
     pending = read_pending(args.pending)
     results = {}
+    level = os.path.normpath(os.path.join(args.reports, os.pardir))
+    netlist_path = args.netlist or os.path.join(level, "final", "scd.v")
+    table_path = args.used_spares or os.path.join(level, "reports", "spares_used.tsv")
+
+    # Find the used spare flops, which get no exception from the clock and chain rules
+    listed = set()
+    if args.used_spares or os.path.exists(table_path):
+        try:
+            listed = read_used_table(table_path)
+            print(f"check_flow: {len(listed)} used spare flops in {table_path}")
+        except (OSError, KeyError) as error:
+            print(f"check_flow: no table of used spares ({error})")
+            listed = None
+    used = set(listed or ())
+    if listed is None:
+        results["spare_flops"] = (None, f"table {table_path} not read")
+    elif not os.path.exists(netlist_path):
+        results["spare_flops"] = (None, f"no netlist {netlist_path}")
+    else:
+        print(f"check_flow: netlist {netlist_path}")
+        used, faults = spare_flop_faults(Connections(netlist_path), listed)
+        results["spare_flops"] = (len(faults), faults[0] if faults else
+                                  f"{len(used)} used spare flops on the clock tree and the chains" if used else "no spare flop in use")
+        for fault in faults[1:]:
+            print(f"check_flow: {fault}")
 
     # Read the reports; a missing or unreadable one fails its check
     print(f"check_flow: reports in {args.reports}, router report {args.drc}")
@@ -142,8 +274,8 @@ def main():
             elif "unconstrained endpoints" in heading:
                 names = [name for name in names if name not in unread]
             elif "unclocked" in heading:
-                # Spare flops have their clock tied low until an ECO uses them
-                names = [name for name in names if not name.startswith("spare_")]
+                # Unused spare flops have their clock tied low
+                names = [name for name in names if not name.startswith("spare_") or name.split("/")[0] in used]
             if names:
                 faults.append(f"{heading} ({', '.join(names[:4])})")
         results["unconstrained"] = (len(faults), faults[0] if faults else "check_setup")
@@ -191,7 +323,8 @@ def main():
 
     # Judge
     failures = 0
-    for name, (faults, detail) in results.items():
+    for name in [name for name in CHECKS if name in results]:
+        faults, detail = results[name]
         excused = sorted(pending & set(CHECKS[name]))
         if faults is None:
             verdict = "FAIL"

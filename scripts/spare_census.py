@@ -22,6 +22,11 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 MACRO = re.compile(r"^fakeram7_")
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG)")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+CLOCK_PASS = re.compile(r"^(BUF|CKINV|INV|HB)")
+CLOCK_GATE = re.compile(r"^ICG")
+INVERTING = re.compile(r"^(CKINV|INV)")
+CLOCK_DEPTH = 64
+TABLE_KINDS = {"mux": "ao22"}
 NORTH_PORTS = re.compile(r"^det_(llr|valid|start|ext|ext_valid)\[(\d+)\]$")
 SOUTH_PORTS = re.compile(r"^ldpc_(apri|valid|start|ext|ext_valid)\[(\d+)\]$")
 INPUT_DEPTH = 32
@@ -36,9 +41,9 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def read_settings():
+def read_settings(path=None):
     """Slot geometry from the flow settings (um)"""
-    path = ROOT / "flow/settings.tcl"
+    path = Path(path) if path else ROOT / "flow/settings.tcl"
     if not path.is_file():
         fail(f"no flow settings at {path}")
     values = {}
@@ -143,6 +148,7 @@ class Layout:
         for net, pins in self.nets.items():
             for inst, pin in pins:
                 self.pin_net[(inst, pin)] = net
+        self.port_of = {net: port for port, net in self.ports.items()}
 
     def centre(self, name):
         master, x, y, _ = self.cells[name]
@@ -210,6 +216,70 @@ class Layout:
         return found
 
 
+class Netlist:
+    """Gate netlist with the connections that a clock trace needs"""
+
+    INSTANCE = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\((.*?)\);", re.M | re.S)
+    CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^(){}]*?)\s*\)")
+
+    def __init__(self, path, lef_pins):
+        if not Path(path).is_file():
+            fail(f"no netlist at {path}")
+        self.lef_pins = lef_pins
+        self.cells = {}
+        self.nets = defaultdict(list)
+        self.pin_net = {}
+        for master, name, body in self.INSTANCE.findall(Path(path).read_text()):
+            if master in ("module", "input", "output", "inout", "wire", "assign"):
+                continue
+            name = plain(name.strip())
+            self.cells[name] = (master, None, None, None)
+            for pin, net in self.CONNECTION.findall(body):
+                net = plain(net.strip())
+                self.nets[net].append((name, pin))
+                self.pin_net[(name, pin)] = net
+        self.port_of = {}
+
+    def direction(self, inst, pin):
+        return self.lef_pins.get(self.cells[inst][0], {}).get(pin, "INPUT")
+
+
+def clock_source(design, net):
+    """Gate or port at the top of a clock net's buffer chain, with its polarity"""
+    inverted = False
+    for _ in range(CLOCK_DEPTH):
+        if net is None:
+            return "open", False
+        if TIE_NET.match(net):
+            return f"tie net {net}", inverted
+        driver = next(((inst, pin) for inst, pin in design.nets.get(net, [])
+                       if inst != "PIN" and design.direction(inst, pin) == "OUTPUT"), None)
+        if driver is None:
+            return design.port_of.get(net, net), inverted
+        master = design.cells[driver[0]][0]
+        if CLOCK_GATE.match(master):
+            return driver[0], inverted
+        if not CLOCK_PASS.match(master):
+            return f"{driver[0]}/{driver[1]}", inverted
+        inverted ^= bool(INVERTING.match(master))
+        net = design.pin_net.get((driver[0], "A"))
+    return f"a chain deeper than {CLOCK_DEPTH} cells above {net}", inverted
+
+
+def read_used_table(path):
+    """Used spares of a metal-only change, as its stage recorded them"""
+    if not Path(path).is_file():
+        fail(f"no table of used spares at {path}")
+    rows = {}
+    lines = Path(path).read_text().splitlines()
+    header = lines[0].split("\t") if lines else []
+    for line in lines[1:]:
+        if line.strip():
+            row = dict(zip(header, line.split("\t")))
+            rows[row["spare"]] = row
+    return rows
+
+
 def region_of(x, settings):
     left = settings["core_margin_x"] + settings["west_end_width"]
     if x < left:
@@ -245,10 +315,15 @@ def main():
     parser = argparse.ArgumentParser(description="Count the spare cells of a layout by kind and region")
     parser.add_argument("layout", help="DEF of the placed or routed block")
     parser.add_argument("--used", action="store_true", help="report the spares that a metal-only ECO uses")
+    parser.add_argument("--used-table", help="stage's table of used spares, whose flops are held to the clock rules of a register")
+    parser.add_argument("--reference", help="synthesized netlist that gives each new register's clock gate or root")
+    parser.add_argument("--settings", help="flow settings that give the slot geometry, by default those beside this script")
     parser.add_argument("--limit", type=float, default=DISTANCE_LIMIT, help="largest distance from a port register to a spare of each kind (um)")
     options = parser.parse_args()
+    if options.used_table:
+        options.used = True
 
-    settings = read_settings()
+    settings = read_settings(options.settings)
     lef_pins, sizes = read_lef_pins()
     print(f"reading {options.layout}", flush=True)
     layout = Layout(options.layout, lef_pins, sizes)
@@ -292,10 +367,12 @@ def main():
         table[region][kind] += 1
         groups[region].add(group)
     used_table = defaultdict(Counter)
+    in_use = set()
     for name, (kind, region, group) in sorted(spares.items()):
         used, faults = spare_state(layout, name, kind)
         if used:
             used_table[region][kind] += 1
+            in_use.add(name)
         if options.used and used:
             continue
         for fault in faults:
@@ -358,6 +435,11 @@ def main():
             print(f"{region:<7}" + "".join(f"{used_table[region][kind]:>7}" for kind in kinds) + f"{sum(used_table[region].values()):>7}")
         print(f"{sum(sum(counts.values()) for counts in used_table.values())} spare cells in use, every other one checked tied and open")
 
+    # Hold every used spare flop to the clock rules of a register
+    used_flops = sorted(name for name in in_use if spares[name][0] == "flop")
+    if options.used and (used_flops or options.used_table):
+        failures += check_new_sinks(options, layout, spares, in_use, used_flops, lef_pins)
+
     if failures:
         for failure in failures[:40]:
             print(f"FAIL: {failure}")
@@ -366,6 +448,92 @@ def main():
         sys.exit(1)
     print(f"PASS: {len(spares)} spare cells in {sum(len(names) for names in groups.values())} groups, {100 * share:.2f}% of the cells, "
           f"every port register within {options.limit:.0f} um of each kind")
+    if options.used and (used_flops or options.used_table):
+        print(f"PASS: {len(used_flops)} used spare flops, each on a leaf behind its register's clock gate or root")
+
+
+def check_new_sinks(options, layout, spares, in_use, used_flops, lef_pins):
+    """Compare the used spares with the stage's table and trace each used flop's clock"""
+    failures = []
+    table = read_used_table(options.used_table) if options.used_table else {}
+
+    # Compare the layout with the table
+    if options.used_table:
+        print(f"{len(in_use)} spares in use in the layout, {len(table)} in the table {options.used_table}")
+        for name in sorted(in_use - set(table)):
+            failures.append(f"{name} is in use in the layout but not in the table")
+        for name in sorted(set(table) - in_use):
+            failures.append(f"{name} is in the table but not in use in the layout")
+        for name, row in sorted(table.items()):
+            if name not in spares:
+                failures.append(f"{name} of the table is no spare of the layout")
+                continue
+            kind, region, _ = spares[name]
+            if row.get("kind") != TABLE_KINDS.get(kind, kind) or row.get("region") != region:
+                failures.append(f"{name} is a {kind} in region {region}, the table has a {row.get('kind')} in {row.get('region')}")
+            if kind == "flop" and row.get("register", "logic") == "logic":
+                failures.append(f"{name} is a used flop that implements no register in the table")
+
+    # Find the clock gate or root that each new register needs
+    reference = None
+    if options.reference:
+        print(f"reading {options.reference}", flush=True)
+        reference = Netlist(options.reference, lef_pins)
+    print(f"{len(used_flops)} used spare flops, each a new clock sink")
+    print(f"{'spare':<19} {'region':<7} {'leaf':<39} {'source':<11} {'needed':<11} register")
+    sources = Counter()
+    for name in used_flops:
+        row = table.get(name)
+        register = row.get("register", "logic") if row else "logic"
+        leaf = layout.pin_net.get((name, "CLK"))
+        source = clock_source(layout, leaf)
+        needed = None
+        if register != "logic" and reference:
+            if (register, "CLK") not in reference.pin_net:
+                failures.append(f"{name}: register {register} has no clock pin in {options.reference}")
+            else:
+                needed = clock_source(reference, reference.pin_net[(register, "CLK")])
+        peer = row.get("chain_before", "-") if row else "-"
+        if peer != "-":
+            if (peer, "CLK") not in layout.pin_net:
+                failures.append(f"{name}: the register {peer} ahead of which it was chained has no clock pin")
+            else:
+                shared = clock_source(layout, layout.pin_net[(peer, "CLK")])
+                if needed is None:
+                    needed = shared
+                elif shared != needed:
+                    failures.append(f"{name}: its chain neighbour {peer} is clocked from {shared[0]}, "
+                                    f"its register {register} from {needed[0]}")
+        sources[source] += 1
+        label = source[0] + (" inverted" if source[1] else "")
+        print(f"{name:<19} {spares[name][1]:<7} {str(leaf):<39} {label:<11} {needed[0] if needed else '-':<11} {register}")
+
+        # Judge the leaf and its source
+        if leaf is None:
+            failures.append(f"{name} ({register}) has its clock pin open")
+            continue
+        if TIE_NET.match(leaf):
+            failures.append(f"{name} ({register}) has its clock still on the tie net {leaf}")
+            continue
+        if row and row.get("clock_leaf") not in (None, "-", leaf):
+            failures.append(f"{name} ({register}) hangs on {leaf}, the table on {row['clock_leaf']}")
+        others = [inst for inst, pin in layout.nets.get(leaf, []) if pin == "CLK" and not inst.startswith("spare_")]
+        if not others:
+            failures.append(f"{name} ({register}) hangs on {leaf}, which is no leaf of an existing register")
+        if register == "logic":
+            failures.append(f"{name} is a used flop with no register to take its clock from")
+        elif needed is None:
+            failures.append(f"{name} ({register}): no clock gate or root found for its register")
+        elif source != needed:
+            if source[0] in layout.cells and CLOCK_GATE.match(layout.cells[source[0]][0]) and needed[0] not in layout.cells:
+                failures.append(f"{name} ({register}) hangs on {leaf} behind the clock gate {source[0]}, "
+                                f"but its register is clocked ungated from {needed[0]}")
+            else:
+                failures.append(f"{name} ({register}) is clocked from {source[0]}{' inverted' if source[1] else ''}, "
+                                f"its register from {needed[0]}{' inverted' if needed[1] else ''}")
+    counts = ", ".join(f"{count} from {source}{' inverted' if inverted else ''}" for (source, inverted), count in sorted(sources.items()))
+    print(f"new clock sinks: {len(used_flops)} ({counts or 'none'})")
+    return failures
 
 
 if __name__ == "__main__":

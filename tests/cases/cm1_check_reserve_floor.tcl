@@ -1,0 +1,3 @@
+# Reserve floor above the clock period
+
+set reserve_floor 1000.0
