@@ -45,7 +45,8 @@ ci-revisions:
 
 # The compact derivative through detailed routing, its floorplan and flow
 # checks, its early sign-off on the placed design, the proof of its final
-# netlist, and the sign-off command's lock, design and testbench groups
+# netlist, and the sign-off command's lock, design and testbench groups, then
+# its metal-only ECO on the routed database
 ci-compact:
 	$(MAKE) compact-route
 	$(MAKE) compact-floorplan-checks
@@ -54,6 +55,7 @@ ci-compact:
 	$(COMPACT_MAKE) check-flow check-flow-fails check-equiv-final
 	$(MAKE) compact-floorplan-fails
 	signoff run signoff/scd_compact.toml --only lock,design,bench -j 4 --out $(CI_DIR)/compact_function
+	$(MAKE) ci-compact-m1
 
 # The metal-only ECO on the speed grade's final layout: its stage, the proof
 # of its netlist, its flow check and spare census, the trace comparison with

@@ -12,6 +12,7 @@ CM1_DESIGN := $(CM1_DIR)/design.json
 CM1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CM1_DESIGN)"))["files"]))' 2>/dev/null)
 CM1_SYNTH_DIR := $(CM1_DIR)/synth
 CM1_SYNTH := $(CM1_SYNTH_DIR)/scd.v
+CM1_SCALE_RUNS := scale_workload scale_arithmetic scale_edges scale_mid_pass scale_resets scale_halt
 
 .PHONY: cm1-src cm1-synth
 
@@ -21,13 +22,13 @@ cm1-synth: $(CM1_SYNTH)
 # Apply the patches to a copy of the base sources
 $(CM1_DIR)/keys/src.key: KEY_DIR := $(CM1_DIR)/keys
 $(CM1_DIR)/keys/src.key: FORCE
-	$(call content_key,$@,$(CM1_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard sim/*.sv) eco/eco_design.py)
+	$(call content_key,$@,$(CM1_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard sim/*.sv) compact_m1/cm1_design.py)
 
 $(CM1_DESIGN): $(CM1_DIR)/keys/src.key
 	@rm -rf $(CM1_SRC) && mkdir -p $(CM1_SRC)
 	cp -r rtl tb sim design.json $(CM1_SRC)/
 	@for patch in $(CM1_PATCHES); do echo "applying $$patch"; patch -p1 -s -d $(CM1_SRC) < $$patch || exit 1; done
-	python3 eco/eco_design.py $(CM1_SRC)/design.json $(CM1_SRC) > $@
+	python3 compact_m1/cm1_design.py $(CM1_SRC)/design.json $(CM1_SRC) $(CM1_SCALE_RUNS) > $@
 
 # The level's own synthesis of the variant RTL, the equivalence reference,
 # with the base's settings and constraints; registers are kept as written
@@ -104,9 +105,14 @@ $(CM1_FINAL_GDS): $(CM1_FINAL_DEF)
 # Prove the layout's netlist equal to the level's own synthesis of the
 # variant RTL
 .PHONY: check-equiv-cm1 views-cm1 cm1-checks ci-compact-m1
+#
+# The used spare flops keep their names in the layout, so the proof takes
+# them by the names of the registers that they implement.
 check-equiv-cm1: $(CM1_FINAL_DEF)
+	@mkdir -p $(CM1_DIR)/checks
+	awk -F'\t' 'NR > 1 && $$2 == "flop" { print $$1, $$4 }' $(CM1_FLOW)/reports/spares_used.tsv > $(CM1_DIR)/checks/renames.txt
 	$(EQUIVALENCE) $(CM1_FLOW)/final/scd.v --scan --design $(CM1_DESIGN) --synthesis $(CM1_SYNTH_DIR) \
-	  --work $(CM1_DIR)/checks/equiv
+	  --rename $(CM1_DIR)/checks/renames.txt --work $(CM1_DIR)/checks/equiv
 
 # Hand-off views, with the derivative's constraints
 views-cm1: $(CM1_FINAL_GDS)
@@ -121,6 +127,30 @@ cm1-frozen-list: $(CM1_PATCH)
 cm1-frozen-list-fails: $(CM1_PATCH)
 	$(call bad_copy,tests/cases/cm1_flop_not_excepted.sed,signoff/scd_compact_m1.toml,$(CM1_DIR)/checks/frozen_list_fails/scd_compact_m1.toml)
 	$(call must_fail,$(CM1_DIR)/checks/frozen_list_fails/check.log,spare_e0_n1_flop is a used flop but not excepted,python3 compact_m1/frozen_list.py --config $(CM1_DIR)/checks/frozen_list_fails/scd_compact_m1.toml --used $(CM1_FLOW)/reports/spares_used.tsv)
+
+# Every own check of the level, on its final database in the derivative's
+# tree: the used spares held to the rules of a register, the reset, clock and
+# cell census, the proof, the clock tree's exceptions and the bench
+CM1_FINAL_CHECKS := CHECK_FINAL_NETLIST=$(abspath $(CM1_FLOW))/final/scd.v CHECK_FINAL_DEF=$(abspath $(CM1_FLOW))/final/scd.def \
+  CHECK_FINAL_DB=$(abspath $(CM1_FLOW))/final/scd.odb CHECK_FINAL_SPEF=$(abspath $(CM1_FLOW))/final/scd.spef \
+  CHECK_DIR=$(abspath $(CM1_DIR))/checks
+
+cm1-checks: $(CM1_FINAL_DEF)
+	code=0; \
+	$(MAKE) -k cm1-own-checks cm1-frozen-list cm1-frozen-list-fails check-equiv-cm1 || code=1; \
+	$(COMPACT_MAKE) -k check-reset-final check-clocks check-census-final $(CM1_FINAL_CHECKS) || code=1; \
+	$(MAKE) -k cm1-bench cm1-bench-compare cm1-bench-compare-fails || code=1; \
+	exit $$code
+
+# The stage on the derivative's routed database, the proof of its netlist,
+# the used spares' checks and their bad inputs, the trace comparison with the
+# functional ECO, and the sign-off command's lock, design and testbench groups
+ci-compact-m1:
+	$(MAKE) cm1-layout
+	$(MAKE) check-equiv-cm1 cm1-frozen-list cm1-frozen-list-fails
+	$(MAKE) cm1-own-checks
+	$(MAKE) cm1-bench-compare cm1-bench-compare-fails
+	signoff run signoff/scd_compact_m1.toml --only lock,design,bench -j 4 --out $(CI_DIR)/compact_m1_function
 
 -include compact_m1/bench.mk
 -include compact_m1/checks.mk

@@ -215,6 +215,7 @@ close $summary_file
 # Hold is held to sign-off's 10 ps at FF. A miss is mended in the mapping,
 # never by a new cell.
 set faults {}
+set summary_extra [open $reports/m1_summary.txt a]
 if {$added + $moved + $removed > 0} {
     lappend faults "$added cells added, $moved moved, $removed removed"
 }
@@ -229,6 +230,25 @@ foreach scene {func_fast shift_fast} {
         lappend faults "hold of the changed paths in $scene at [dict get $slack_after $scene] ps"
     }
 }
+# Refuse a slew or load limit missed anywhere, and a path of the whole design
+# that misses setup or 10 ps of hold, since an existing driver may have taken
+# new loads
+report_check_types -max_slew -max_capacitance -violators > $reports/m1_limits.txt
+set report [open $reports/m1_limits.txt]
+set limit_misses [regexp -all -line {VIOLATED} [read $report]]
+close $report
+if {$limit_misses > 0} {
+    lappend faults "$limit_misses slew or load limits missed"
+}
+foreach {scene delay floor} {func_slow max 0 func_fast min 10 shift_fast min 10} {
+    set paths [find_timing_paths -scenes $scene -path_delay $delay -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
+    set worst [get_property [lindex $paths 0] slack]
+    puts $summary_extra "design_${scene}_ps [format %.1f $worst]"
+    if {$worst < $floor} {
+        lappend faults "the design's worst slack in $scene at [format %.1f $worst] ps"
+    }
+}
+close $summary_extra
 if {[llength $faults] > 0} {
     write_db $build_dir/m1_rejected.odb
     error "m1: [join $faults {, }]"
@@ -249,7 +269,6 @@ foreach scene {func_slow func_fast shift_slow shift_fast} {
 report_worst_slack -max -digits 1 > $reports/m1_wns.txt
 report_worst_slack -min -digits 1 > $reports/m1_hold.txt
 report_tns -digits 1 > $reports/m1_tns.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/m1_limits.txt
 source flow/clock_report.tcl
 report_design_area
 extract_parasitics -ext_model_file $rc_rules
