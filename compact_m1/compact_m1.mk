@@ -139,18 +139,19 @@ cm1-checks: $(CM1_FINAL_DEF)
 	code=0; \
 	$(MAKE) -k cm1-own-checks cm1-frozen-list cm1-frozen-list-fails check-equiv-cm1 || code=1; \
 	$(COMPACT_MAKE) -k check-reset-final check-clocks check-census-final $(CM1_FINAL_CHECKS) || code=1; \
-	$(MAKE) -k cm1-bench cm1-bench-compare cm1-bench-compare-fails || code=1; \
+	$(MAKE) -k cm1-bench cm1-bench-compare cm1-bench-compare-fails cm1-rtl-equiv || code=1; \
 	exit $$code
 
 # The stage on the derivative's routed database, the proof of its netlist,
 # the used spares' checks and their bad inputs, the trace comparison with the
-# functional ECO, and the sign-off command's lock, design and testbench groups
+# functional ECO and the proof of the variant against its RTL, and the
+# sign-off command's lock, design and testbench groups
 ci-compact-m1:
 	$(MAKE) cm1-layout
 	$(MAKE) check-equiv-cm1 cm1-frozen-list cm1-frozen-list-fails
 	$(MAKE) cm1-own-checks
-	$(MAKE) cm1-bench-compare cm1-bench-compare-fails
+	$(MAKE) cm1-bench-compare cm1-bench-compare-fails cm1-rtl-equiv
 	signoff run signoff/scd_compact_m1.toml --only lock,design,bench -j 4 --out $(CI_DIR)/compact_m1_function
 
--include compact_m1/bench.mk
--include compact_m1/checks.mk
+include compact_m1/bench.mk
+include compact_m1/checks.mk
