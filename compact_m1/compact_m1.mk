@@ -89,13 +89,13 @@ $(CM1_PATCH): $(CM1_DIR)/keys/patch.key
 # Connect and route the spares, with every cell locked
 $(CM1_DIR)/keys/layout.key: KEY_DIR := $(CM1_DIR)/keys
 $(CM1_DIR)/keys/layout.key: $(CM1_PATCH) compact-tree FORCE
-	$(call content_key,$@,$(CM1_PATCH) $(CM1_BASE)/scd.def compact_m1/metal_eco.tcl \
+	$(call content_key,$@,$(CM1_PATCH) $(CM1_BASE)/scd.def flow/metal_eco.tcl \
 	  $(addprefix $(COMPACT_TREE)/,$(LAYOUT_COMMON) tools/wiring_faults.tcl))
 
 $(CM1_FINAL_DEF): $(CM1_DIR)/keys/layout.key
 	@mkdir -p $(CM1_FLOW)
 	(cd $(COMPACT_TREE) && FLOW_THREADS=$(CM1_THREADS) FLOW_BUILD=$(abspath $(CM1_FLOW)) M1_BASE=$(abspath $(CM1_BASE)) \
-	  M1_PATCH=$(abspath $(CM1_PATCH)) $(PLACE_AND_ROUTE) $(abspath compact_m1/metal_eco.tcl)) \
+	  M1_PATCH=$(abspath $(CM1_PATCH)) $(PLACE_AND_ROUTE) $(abspath flow/metal_eco.tcl)) \
 	  > $(CM1_FLOW)/eco.log 2>&1 || { tail -20 $(CM1_FLOW)/eco.log; exit 1; }
 	@cat $(CM1_FLOW)/reports/m1_summary.txt
 

@@ -510,7 +510,7 @@ def main():
                      + f"{sum(spares.count(name, kind) for kind in kinds):>7}")
     for name, _, _, _, swaps in fit:
         for (kind, other), count in sorted(swaps.items()):
-            table.append(f"{name}: {count} {kind} built as {other} with joined inputs")
+            table.append(f"{name}: {count} {kind} built as {other}" + (" with its second pair tied" if other == "ao22" else " with joined inputs"))
     print("\n".join(table))
     Path(args.report).write_text("\n".join(table) + "\n")
     if args.plan_only:

@@ -38,13 +38,13 @@ $(M1_PATCH): $(KEY_DIR)/m1_patch.key
 
 # Connect and route the spares, with every cell locked
 $(KEY_DIR)/m1_layout.key: $(M1_PATCH) fast-tree FORCE
-	$(call content_key,$@,$(M1_PATCH) $(M1_BASE)/scd.def fast_m1/metal_eco.tcl \
+	$(call content_key,$@,$(M1_PATCH) $(M1_BASE)/scd.def flow/metal_eco.tcl \
 	  $(addprefix $(FAST_TREE)/,$(LAYOUT_COMMON) tools/wiring_faults.tcl))
 
 $(M1_FINAL_DEF): $(KEY_DIR)/m1_layout.key
 	@mkdir -p $(M1_FLOW)
 	(cd $(FAST_TREE) && FLOW_THREADS=$(FAST_THREADS) FLOW_BUILD=$(abspath $(M1_FLOW)) M1_BASE=$(abspath $(M1_BASE)) \
-	  M1_PATCH=$(abspath $(M1_PATCH)) $(PLACE_AND_ROUTE) $(abspath fast_m1/metal_eco.tcl)) \
+	  M1_PATCH=$(abspath $(M1_PATCH)) $(PLACE_AND_ROUTE) $(abspath flow/metal_eco.tcl)) \
 	  > $(M1_FLOW)/eco.log 2>&1 || { tail -20 $(M1_FLOW)/eco.log; exit 1; }
 	@cat $(M1_FLOW)/reports/m1_summary.txt
 
@@ -77,7 +77,7 @@ M1_FAILS_DIR := $(M1_DIR)/layout_fails
 
 m1-layout-fails: $(M1_FINAL_DEF)
 	$(call bad_copy,tests/cases/m1_far_spare.sed,$(M1_PATCH),$(M1_FAILS_DIR)/patch.tcl)
-	$(call must_fail,$(abspath $(M1_FAILS_DIR))/eco.log,m1: .*setup of the changed paths,cd $(FAST_TREE) && FLOW_THREADS=$(FAST_THREADS) FLOW_BUILD=$(abspath $(M1_FAILS_DIR)) M1_BASE=$(abspath $(M1_BASE)) M1_PATCH=$(abspath $(M1_FAILS_DIR))/patch.tcl $(PLACE_AND_ROUTE) $(abspath fast_m1/metal_eco.tcl))
+	$(call must_fail,$(abspath $(M1_FAILS_DIR))/eco.log,m1: .*setup of the changed paths,cd $(FAST_TREE) && FLOW_THREADS=$(FAST_THREADS) FLOW_BUILD=$(abspath $(M1_FAILS_DIR)) M1_BASE=$(abspath $(M1_BASE)) M1_PATCH=$(abspath $(M1_FAILS_DIR))/patch.tcl $(PLACE_AND_ROUTE) $(abspath flow/metal_eco.tcl))
 	@test ! -e $(M1_FAILS_DIR)/final/scd.def || { echo "FAIL: the refused layout was saved as final"; exit 1; }
 
 m1-checks: $(M1_FINAL_DEF)

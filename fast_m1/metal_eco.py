@@ -396,6 +396,7 @@ class Patch:
         self.nets = []
         self.spare_pins = []
         self.rewire = []
+        self.ports = []
         self.notes = []
 
     def new_net(self, name):
@@ -435,6 +436,7 @@ class Patch:
             spare_place = self.design.place(self.spares.nearest(kind, place))
             inputs = [net_of(source, spare_place) for source in sources]
             self.gate(kind, place, inputs, names[out])
+        self.ports += [bit.port for bit in bits]
         for i in range(1, LANE_BITS):
             bit = bits[i]
             self.rewire.append((bit.buffer, bit.pin, names[("sum", i)]))
@@ -467,6 +469,10 @@ class Patch:
         lines.append("}")
         lines.append("set m1_rewire {")
         lines += [f"    {{{quote(inst)} {pin} {quote(net)}}}" for inst, pin, net in self.rewire]
+        lines.append("}")
+        lines.append("set m1_endpoints {")
+        lines += [f"    {{{quote(port)}}}" for port in self.ports]
+        lines += [f"    {{{quote(inst)} {pin}}}" for inst, pin, _ in self.rewire if inst.startswith("u_regport.")]
         lines.append("}")
         Path(path).write_text("\n".join(lines) + "\n")
 

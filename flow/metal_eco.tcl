@@ -1,4 +1,4 @@
-# Metal-only ECO of scd_compact_m1
+# Metal-only ECO on a routed database
 
 source flow/settings.tcl
 source flow/read_corners.tcl
@@ -42,7 +42,11 @@ proc sta_pin {inst_name pin} {
 set endpoints {}
 foreach item $m1_endpoints {
     lassign $item inst_name pin
-    lappend endpoints [sta_pin $inst_name $pin]
+    if {$pin eq ""} {
+        lappend endpoints [get_ports [string map {[ \\[ ] \\]} $inst_name]]
+    } else {
+        lappend endpoints [sta_pin $inst_name $pin]
+    }
 }
 puts "m1: [llength $endpoints] endpoints of changed paths"
 
@@ -166,7 +170,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus [dict get $status_before [$inst getName]]
 }
 
-# Count what changed against the derivative
+# Count what changed against the start
 set places_after [cell_places]
 set added 0
 set moved 0
