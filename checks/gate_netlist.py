@@ -88,7 +88,7 @@ def cell_models(work_dir):
     return [str(path) for path in files]
 
 
-def simulate(work_dir, top, sources, log_name):
+def simulate(work_dir, top, sources, log_name, plusargs=()):
     """Compile and run a testbench in the netlist simulator of the tools folder."""
     root = Path(__file__).resolve().parent.parent
     simulator = os.environ.get("NETLIST_SIMULATOR", str(root / "tools/simulate_netlist.sh")).split()
@@ -99,7 +99,8 @@ def simulate(work_dir, top, sources, log_name):
     print(f"simulating {top}, log in {log}", flush=True)
     with open(log, "w") as output:
         try:
-            result = subprocess.run(simulator + [top, str(file_list)], cwd=work_dir, stdout=output, stderr=subprocess.STDOUT)
+            result = subprocess.run(simulator + [top, str(file_list)] + list(plusargs), cwd=work_dir, stdout=output,
+                                    stderr=subprocess.STDOUT)
         except OSError as error:
             fail(f"simulator did not start: {error}")
     if result.returncode != 0:

@@ -22,13 +22,13 @@ cm1-synth: $(CM1_SYNTH)
 # Apply the patches to a copy of the base sources
 $(CM1_DIR)/keys/src.key: KEY_DIR := $(CM1_DIR)/keys
 $(CM1_DIR)/keys/src.key: FORCE
-	$(call content_key,$@,$(CM1_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard sim/*.sv) compact_m1/cm1_design.py)
+	$(call content_key,$@,$(CM1_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard sim/*.sv) eco/eco_design.py)
 
 $(CM1_DESIGN): $(CM1_DIR)/keys/src.key
 	@rm -rf $(CM1_SRC) && mkdir -p $(CM1_SRC)
 	cp -r rtl tb sim design.json $(CM1_SRC)/
 	@for patch in $(CM1_PATCHES); do echo "applying $$patch"; patch -p1 -s -d $(CM1_SRC) < $$patch || exit 1; done
-	python3 compact_m1/cm1_design.py $(CM1_SRC)/design.json $(CM1_SRC) $(CM1_SCALE_RUNS) > $@
+	python3 eco/eco_design.py $(CM1_SRC)/design.json $(CM1_SRC) > $@
 
 # The level's own synthesis of the variant RTL, the equivalence reference,
 # with the base's settings and constraints; registers are kept as written
@@ -118,8 +118,9 @@ check-equiv-cm1: $(CM1_FINAL_DEF)
 views-cm1: $(CM1_FINAL_GDS)
 	$(COMPACT_MAKE) views-level LEVEL_DIR=$(abspath $(CM1_FLOW))
 
-# Hold the clock tree's exceptions to exactly the used spare flops, and show
-# that the comparison fails on a configuration that leaves one out
+# Hold the clock tree's exceptions to exactly the used spare flops and the
+# crossings to the flops that hold their registers, and show that the
+# comparison fails on a configuration that leaves one out of either
 .PHONY: cm1-frozen-list cm1-frozen-list-fails
 cm1-frozen-list: $(CM1_PATCH)
 	python3 compact_m1/frozen_list.py --config signoff/scd_compact_m1.toml --used $(CM1_FLOW)/reports/spares_used.tsv
@@ -127,6 +128,23 @@ cm1-frozen-list: $(CM1_PATCH)
 cm1-frozen-list-fails: $(CM1_PATCH)
 	$(call bad_copy,tests/cases/cm1_flop_not_excepted.sed,signoff/scd_compact_m1.toml,$(CM1_DIR)/checks/frozen_list_fails/scd_compact_m1.toml)
 	$(call must_fail,$(CM1_DIR)/checks/frozen_list_fails/check.log,spare_e0_n1_flop is a used flop but not excepted,python3 compact_m1/frozen_list.py --config $(CM1_DIR)/checks/frozen_list_fails/scd_compact_m1.toml --used $(CM1_FLOW)/reports/spares_used.tsv)
+	$(call bad_copy,tests/cases/cm1_crossing_spare_missing.sed,signoff/scd_compact_m1.toml,$(CM1_DIR)/checks/crossing_list_fails/scd_compact_m1.toml)
+	$(call must_fail,$(CM1_DIR)/checks/crossing_list_fails/check.log,spare_s_n3_flop holds u_regport.request_payload,python3 compact_m1/frozen_list.py --config $(CM1_DIR)/checks/crossing_list_fails/scd_compact_m1.toml --used $(CM1_FLOW)/reports/spares_used.tsv)
+
+# Run the scaling's runs on the final netlist too, where a used spare flop
+# on a gated leaf would lose a CTRL write made in HALT, and show that the
+# HALT run fails on a netlist with engine 0's stage_scale[3] flop on the
+# datapath's gated leaf
+CM1_NETLIST_RUN = python3 compact_m1/netlist_run.py $(1) --bench $(CM1_BENCH_FILES) \
+  --run "+test=$(2) +period_ns=$(BENCH_PERIOD)" --work $(CM1_DIR)/checks/netlist_runs/$(3)
+
+.PHONY: cm1-netlist-runs cm1-netlist-runs-fails
+cm1-netlist-runs: $(CM1_FINAL_DEF)
+	@$(foreach run,$(CM1_SCALE_RUNS),$(call CM1_NETLIST_RUN,$(CM1_FLOW)/final/scd.v,$(run),$(run)) || exit 1;)
+
+cm1-netlist-runs-fails: $(CM1_FINAL_DEF)
+	$(call bad_copy,tests/cases/cm1_gated_leaf_netlist.sed,$(CM1_FLOW)/final/scd.v,$(CM1_DIR)/checks/netlist_runs/gated_leaf/scd.v)
+	$(call must_fail,$(CM1_DIR)/checks/netlist_runs/gated_leaf/check.log,ERROR: cycle [0-9]* lane 0,$(call CM1_NETLIST_RUN,$(CM1_DIR)/checks/netlist_runs/gated_leaf/scd.v,scale_halt,gated_leaf_run))
 
 # Every own check of the level, on its final database in the derivative's
 # tree: the used spares held to the rules of a register, the reset, clock and
@@ -137,7 +155,8 @@ CM1_FINAL_CHECKS := CHECK_FINAL_NETLIST=$(abspath $(CM1_FLOW))/final/scd.v CHECK
 
 cm1-checks: $(CM1_FINAL_DEF)
 	code=0; \
-	$(MAKE) -k cm1-own-checks cm1-frozen-list cm1-frozen-list-fails check-equiv-cm1 || code=1; \
+	$(MAKE) -k cm1-own-checks cm1-frozen-list cm1-frozen-list-fails check-equiv-cm1 cm1-netlist-runs cm1-netlist-runs-fails \
+	  || code=1; \
 	$(COMPACT_MAKE) -k check-reset-final check-clocks check-census-final $(CM1_FINAL_CHECKS) || code=1; \
 	$(MAKE) -k cm1-bench cm1-bench-compare cm1-bench-compare-fails cm1-rtl-equiv || code=1; \
 	exit $$code
@@ -149,9 +168,18 @@ cm1-checks: $(CM1_FINAL_DEF)
 ci-compact-m1:
 	$(MAKE) cm1-layout
 	$(MAKE) check-equiv-cm1 cm1-frozen-list cm1-frozen-list-fails
-	$(MAKE) cm1-own-checks
+	$(MAKE) cm1-own-checks cm1-netlist-runs cm1-netlist-runs-fails
 	$(MAKE) cm1-bench-compare cm1-bench-compare-fails cm1-rtl-equiv
 	signoff run signoff/scd_compact_m1.toml --only lock,design,bench -j 4 --out $(CI_DIR)/compact_m1_function
 
 include compact_m1/bench.mk
 include compact_m1/checks.mk
+
+# Picture of the level's final layout for runs/, slot 2 from 184.39 um
+.PHONY: cm1-pictures
+cm1-pictures: $(CM1_FINAL_DEF)
+	@mkdir -p $(COMPACT_TREE)/runs
+	$(COMPACT_MAKE) layout-pictures LEVEL_DEF=$(abspath $(CM1_FINAL_DEF)) LEVEL_DIR=$(abspath $(CM1_FLOW)) \
+	  PICTURE_NAME=scd_compact_m1 PICTURE_SLOT_LEFT=184.39 PICTURE_SLOT_RIGHT=267.41
+	convert $(COMPACT_TREE)/runs/scd_compact_m1_routed_full.png -resize 900x -colors 64 PNG8:runs/scd_compact_m1_routed.png
+	@ls -l runs/scd_compact_m1_routed.png

@@ -75,6 +75,13 @@ scheme = "qualified"
 from = ["u_regport.request_kind", "u_regport.request_payload", "u_scheduler.response"]
 reason = "command and answer held steady while the synchronized request or acknowledge is high"
 
+# The metal-only change built payload bit 9 in a spare flop, which keeps the
+# spare's name in the layout
+[[crossing]]
+scheme = "qualified"
+from = ["spare_s_n3_flop"]
+reason = "u_regport.request_payload[9] in a spare flop, held steady with the rest of the payload while the synchronized request is high"
+
 # Reset pins
 [[crossing]]
 scheme = "reset"
