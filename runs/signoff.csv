@@ -29,6 +29,22 @@ scd_compact,setup_slack_ns,0.02269
 scd_compact,synth_cells,62827
 scd_compact,timed_endpoints,62480
 scd_compact,wire_length_um,640930
+scd_compact_m1,bench_trellis_gbps,7.2029
+scd_compact_m1,bench_turnaround_cycles,266
+scd_compact_m1,cell_area_um2,10910.1
+scd_compact_m1,core_area_um2,47866.4
+scd_compact_m1,die_area_um2,50787.2
+scd_compact_m1,excepted_endpoints,76
+scd_compact_m1,exceptions,12
+scd_compact_m1,hold_slack_ns,0.014913
+scd_compact_m1,max_delays_ns,7.499
+scd_compact_m1,metal_eco_cells_added_or_moved,0
+scd_compact_m1,period_ns,0.833
+scd_compact_m1,power_mw,148.94
+scd_compact_m1,setup_slack_ns,0.022662
+scd_compact_m1,synth_cells,62189
+scd_compact_m1,timed_endpoints,62628
+scd_compact_m1,wire_length_um,656347
 scd_eco,bench_trellis_gbps,7.2029
 scd_eco,bench_turnaround_cycles,266
 scd_eco,cell_area_um2,10830
