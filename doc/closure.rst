@@ -335,6 +335,56 @@ same netlist, and its limiting ends stay the soft output's state sums and
 posterior and the backward recursion. The slots' density rose from 42-51% to
 59-63%, without overflow on the global routes.
 
+Metal-only scaling on the compact derivative
+--------------------------------------------
+
+``scd_compact_m1`` is the variant RTL made on the routed database of
+``scd_compact`` with its spares and wiring alone (run ``cm1_06``, whole
+sign-off in ``build/signoff_cm1_whole``, run record ``compact_m1.rst``). No
+cell was added, moved, removed or resized; 442 spares are used (356 logic,
+37 flops, 49 buffers for reach and hold). Worst slack in ps:
+
+============  ======  ==============  ==============
+mode          corner  setup           hold
+============  ======  ==============  ==============
+func          SS      +22.7           +30.6
+func          TT      +239.9          +23.5
+func          FF      +299.2          +14.9
+shift         SS      +4817.1         +30.6
+shift         TT      +4843.0         +23.5
+shift         FF      +4858.0         +14.9
+============  ======  ==============  ==============
+
+=====================================  ==============================
+figure                                 ``cm1_06``
+=====================================  ==============================
+changed paths, setup SS (layout tool)  +31.8 ps (+219.4 before)
+reserve left at the second a-priori    31.3 ps (engine 4), 97.6 to
+register                               142.5 ps in the others
+nets routed again                      779 (924 by sign-off's count)
+registers                              13,726 (13,689 + 37)
+``clk_core`` insertion SS, TT, FF      377, 287, 236 ps
+skew (sign-off)                        36.5 ps
+port registers from the mean           15.4 ps
+power at TT, workload; IR drop         148.9 mW; 0.45%
+wire length                            656,347 um
+router DRC, DRC deck, LVS              0, 0, clean
+=====================================  ==============================
+
+The worst setup and hold ends are the derivative's (setup +22.7 ps and hold
++14.9 ps against +22.7 and +14.8), so the change costs the block no margin.
+Its own worst paths are the select paths into the scaler's mux, from the
+core reset and the pass start through ``scale_next``.
+
+The ``rtl`` comparison lists the same nine registers of engine 0 as
+``scd_compact`` under ``[[retimed]]``, since the level's synthesis moved no
+other register. It proves every point and rests none on random cycles, before
+the change (``compact_04``: 13,789 registers' next states) and after it
+(``cm1_06``: 13,841, the 37 new registers and the changed ones included). The
+project's equivalence proof of the final netlist takes the used flops by the
+names of their registers (``--rename``), and the variant is proved equal to
+the functional ECO's RTL engine by engine (``cm1-rtl-equiv``).
+
 What sign-off did not check
 ---------------------------
 

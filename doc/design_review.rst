@@ -570,3 +570,162 @@ scripts. The findings were fixed in ``compact_02``, K2 in ``compact_03``.
        1,536 sites (513.864 um, 68.01%), so every slot's macros stand alike.
      - ``compact-utilization``; macro positions in the floorplan document
        from the final layout
+
+Review of the metal-only scaling on the compact derivative
+----------------------------------------------------------
+
+The plan's own review found five faults in its section on ``scd_compact_m1``
+(D1 to D5). After the specification's section was written, a reviewer who
+took no part in it read it against the requirements, the plan, the scripts
+and the first sign-off layout (``cm1_04`` in ``runs/compact_m1.rst``), and
+measured that layout (M1 to M9). The scripts of the mapping had run before
+the section was written, and the run record says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - D1
+     - A slot's four south groups hold 12 and-or cells, too few for a
+       two-level table of ``trunc(3a/4)``, and an adder of spares is about
+       seven levels, some 300 ps against the 375 ps left at the second
+       a-priori register.
+     - serious
+     - The variant RTL puts the scaler and its mux ahead of the second
+       a-priori register, selected by ``scale_next``
+       (``compact_m1/rtl.patch``).
+     - ``cm1-bench-compare`` (every run of the functional ECO's patched
+       bench and the HALT run, both simulators, every port and cycle);
+       changed paths and the reserve per engine in ``runs/compact_m1.rst``
+   * - D2
+     - A stage on a gated datapath leaf does not clock while no window is in
+       flight, so a ``CTRL`` write in HALT is lost in one engine.
+     - serious
+     - Each used flop joins the nearest leaf behind the clock root of the
+       register that it implements (every new register is ungated).
+     - ``cm1-spare-census`` traces each new sink to its gate or root, and
+       fails on a flop moved to engine 0's datapath leaf
+       (``cm1-spare-census-fails``); the HALT run on the RTL and on the
+       final netlist (``cm1-netlist-runs``), which fails on that flop moved
+       (``cm1-netlist-runs-fails``)
+   * - D3
+     - The functional ECO's synthesis does not keep the bit-9 delay line
+       register for register, so an ``equiv`` against it fails.
+     - serious
+     - The reference is the level's own synthesis of the variant RTL, which
+       keeps registers as written. ``[[retimed]]`` lists the same nine
+       registers of engine 0 as the derivative, because that synthesis moved
+       no other.
+     - sign-off ``equiv`` and ``rtl`` on the final layout; the project's
+       equivalence check (``check-equiv-cm1``, with the used flops taken by
+       their registers' names)
+   * - D4
+     - The speed grade's checks pass a used flop off its chain or with a
+       tied clock, and fail a correct change on chain lengths and on the
+       300 ps reserve.
+     - serious
+     - The census, scan check, flow check and ECO-point check read the
+       change's table of used spares (``spares_used.tsv``). Chain lengths
+       are the stitch report plus the planned insertions, and the reserve
+       left is the level's figure.
+     - ``cm1-spare-census-fails``, ``cm1-scan-fails``,
+       ``cm1-check-flow-fails``, ``cm1-eco-slack-fails``
+   * - D5
+     - A rewiring that moves an existing register to another leaf would pass
+       while skew and port spread stay in their limits.
+     - minor
+     - ``[frozen]`` keeps ``clock_tree`` and excepts exactly the used flops.
+     - sign-off ``frozen``; ``cm1-frozen-list`` compares the exceptions with
+       the used flops, and the crossings with the flops that hold their
+       registers, and fails on one left out of either
+       (``cm1-frozen-list-fails``)
+   * - M1
+     - ``cm1_04`` added 15 max-slew violations (worst 374.5 ps at
+       ``spare_e5_n2_flop/SI`` against 320 ps). Command bit 9 ran 177 um
+       between slots on one inverter, and engine 5's new flop stood 150 um
+       from both chain neighbours. The stage refused only on setup, hold,
+       cells and router violations.
+     - serious
+     - Spare buffers of the load's slot drive the far loads of every net
+       whose new wiring spans more than 100 um. Each new flop enters the
+       chain beside the register of its own module that adds least wiring.
+       The stage refuses any slew or load limit missed.
+     - sign-off ``electrical`` (0 pins over) on ``cm1_06``; the stage's
+       limit report
+   * - M2
+     - The section said that no small cell gains loads, but
+       ``pass_running`` (SDFHx1) gained a load 130 um away and starts a
+       changed path, and the stage timed only the changed endpoints.
+     - serious
+     - The sentence is corrected. The stage also refuses a path of the whole
+       design under 0 ps of setup or 10 ps of hold.
+     - ``m1_summary.txt`` (design setup 16.0 ps, hold 16.8 ps, layout tool);
+       sign-off ``slack``
+   * - M3
+     - The worst changed paths are the select and reset paths into
+       ``scale_next``, not the port register's, and the reserve had no
+       figure.
+     - serious
+     - The section gives the measured paths and the reserve per engine
+       (31.3 ps in engine 4, from the core reset). The reset term of
+       ``scale_next`` stays, because the section and the plan define the
+       select as the next value of ``scale``, and the paths meet timing.
+     - ``cm1-eco-slack`` (reserve per engine); sign-off ``slack``
+   * - M4
+     - The level had no own checks and no CI step, and ``cm1-checks`` did
+       nothing.
+     - serious
+     - ``compact_m1/checks.mk`` and ``compact_m1/bench.mk``, ``cm1-checks``
+       in ``make signoff``, ``ci-compact-m1`` after the derivative in CI.
+     - CI log; ``make cm1-checks``
+   * - M5
+     - The flow check excused every spare, the scan check failed this
+       correct layout on chains 7 to 11, the census traced no clock, and the
+       ECO-point check kept its 300 ps goal.
+     - serious
+     - As D4.
+     - As D4
+   * - M6
+     - ``[[retimed]]`` was copied from the derivative, and the sequential
+       proof of the variant against ``scd_eco``'s RTL was inconclusive and
+       unrecorded.
+     - serious
+     - The ``rtl`` comparison passes with exactly the nine registers, so the
+       list stays, with its reason for this level. The proof's outcome is
+       recorded in the verification document.
+     - sign-off ``rtl`` (points in the closure record); ``cm1-rtl-equiv``
+   * - M7
+     - The HALT run ran on the RTL only, where no stage is gated, so it
+       could not see a used flop on a gated leaf in the layout.
+     - minor
+     - The scaling runs and the HALT run also run on the final netlist
+       with the kit's cell models (sign-off's bench takes at most 12 runs,
+       the base's).
+     - ``cm1-netlist-runs``; ``cm1-netlist-runs-fails`` (the HALT run fails on
+       lane 0 with engine 0's ``stage_scale[3]`` flop on the datapath's gated
+       leaf)
+   * - M8
+     - The ``[frozen]`` exceptions were copied by hand and checked against
+       nothing.
+     - minor
+     - ``compact_m1/frozen_list.py`` compares them with the used flops. The
+       first whole sign-off then failed ``crossings`` on the spare flop that
+       holds ``u_regport.request_payload[9]``, since the crossing entries
+       name the register only, so the configuration names the flop and the
+       script checks that too.
+     - ``cm1-frozen-list``, ``cm1-frozen-list-fails``; sign-off
+       ``crossings``
+   * - M9
+     - The text said one stage fewer an engine, gave the NAND2 stand-ins to
+       engine 0 only, said each flop shares its chain neighbour's leaf, and
+       promised a hold buffer that no script put in.
+     - minor
+     - The text is corrected, and the mapping now pads hold with spare
+       buffers at short scan hops and at the ``clk_reg`` to ``clk_core``
+       capture.
+     - reading against ``spares.txt``; sign-off hold 14.9 ps at FF

@@ -72,16 +72,19 @@ The requester raises ``reg_req`` together with ``reg_write``, ``reg_addr`` and
 cycle. A request that is still present in the cycle after ``reg_ack`` is a new
 request. ``reg_addr[1:0]`` is ignored. Requests are served one at a time, in
 order, and a request that needs the core takes up to 40 ``clk_reg`` cycles. In
-``scd_eco`` a ``CTRL`` write that changes ``SCALE`` while the core is ready
-takes up to 80, because the configuration is sent to the core first.
+``scd_eco`` and ``scd_compact_m1`` a ``CTRL`` write that changes ``SCALE``
+while the core is ready takes up to 80, because the configuration is sent to
+the core first.
 
 Register map
 ~~~~~~~~~~~~
 
-``scd_fast`` and ``scd_fast_m1`` have the register map of ``scd``, apart from
-the revision field of ``ID``. Firmware must compare the revision for equality:
-``SCALE`` exists in revision 2 alone, and revision 3 has bit 9 set but no
-scaling.
+``scd_fast``, ``scd_fast_m1`` and ``scd_compact`` have the register map of
+``scd``, apart from the revision field of ``ID``. ``scd_compact_m1`` has the
+register map of ``scd_eco``, revision 2 and ``SCALE`` included, so firmware
+that drives the scaling on ``scd_eco`` runs on it unchanged. Firmware must
+compare the revision for equality: ``SCALE`` exists in revision 2 alone, and
+revision 3 has bit 9 set but no scaling.
 
 .. list-table::
    :header-rows: 1
@@ -94,16 +97,16 @@ scaling.
    * - 0x00
      - ``ID``
      - R
-     - ``[31:16]`` 0x5CD0, ``[15:8]`` revision (1 in ``scd`` and
-       ``scd_fast``, 2 in ``scd_eco``, 3 in ``scd_fast_m1``), ``[7:0]``
-       ENGINES
+     - ``[31:16]`` 0x5CD0, ``[15:8]`` revision (1 in ``scd``,
+       ``scd_fast`` and ``scd_compact``, 2 in ``scd_eco`` and
+       ``scd_compact_m1``, 3 in ``scd_fast_m1``), ``[7:0]`` ENGINES
    * - 0x04
      - ``CTRL``
-     - W (``scd``), R/W (``scd_eco``)
+     - W (``scd``), R/W (``scd_eco``, ``scd_compact_m1``)
      - ``[0] ARM``: 1 re-arms the scheduler (HALT to WAIT_IDLE) and reads 0.
-       ``[1] SCALE``: in ``scd`` it is ignored and reads 0. In ``scd_eco`` it
-       is the a-priori scaling enable (reset 0), stored by every ``CTRL``
-       write and read back.
+       ``[1] SCALE``: in ``scd`` it is ignored and reads 0. In ``scd_eco``
+       and ``scd_compact_m1`` it is the a-priori scaling enable (reset 0),
+       stored by every ``CTRL`` write and read back.
    * - 0x08
      - ``LIMITS``
      - R/W

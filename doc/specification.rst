@@ -1134,7 +1134,8 @@ it is. The variant is compared with ``scd_eco``'s RTL by tracing every run of
 the functional ECO's patched bench in both simulators, at every port and
 cycle, with no port excepted. One further run sets the enable in HALT with no
 window in flight and then runs a pass, so that a delay stage that does not
-clock without a window would show.
+clock without a window would show. The scaling runs and this run also run on
+the final netlist, where a used spare flop on a gated leaf would fail it.
 
 Mapping onto the spares
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1150,8 +1151,9 @@ west end holds. The logic is then mapped, slot by slot, onto the spare kinds
 alone. Where a slot runs short of inverters, a NAND2 with joined inputs
 stands in.
 
-The count below is the mapping's, made before any wiring (``make cm1-plan``).
-Each slot's need is met by its own groups, with no group of another slot.
+The count below is the mapping's, made before any wiring (``make cm1-plan``,
+on the derivative's final layout). Each slot's need is met by its own groups,
+with no group of another slot.
 
 ====  ===  ===  =====  ====  ====  ===  ====  =====  =====  =====  ====  ====  =====
 slot  inv  buf  nand2  nor2  and2  or2  xor2  xnor2  aoi21  oai21  ao22  flop  total
@@ -1162,25 +1164,36 @@ e2    10   0    6      3     8     6    0     3      8      5      5     6     6
 e3    8    0    6      3     7     4    0     4      7      5      4     5     53
 e4    8    0    4      5     10    4    0     4      4      3      6     4     52
 e5    9    0    4      6     7     3    0     4      7      6      4     3     53
-west  10   0    7      4     7     3    0     0      4      10     2     4     51
+west  10   0    8      6     6     4    0     0      4      10     2     4     54
 ====  ===  ===  =====  ====  ====  ===  ====  =====  =====  =====  ====  ====  =====
 
 A slot holds 10 of each kind (20 of NAND2, NOR2, XOR2 and XNOR2) and the
-west end 12 (24). Engine 0 uses 5 NAND2 as inverters. The 37 new registers
-are engine 0's 8 (``command_pass[9]``, four ``stage_scale`` stages,
-``payload_scale``, ``pending_scale`` and ``scale``), one stage fewer in each
-engine down to engine 5's 3, and the west end's 4 (``u_regport.scale``,
-``u_regport.request_payload[9]``, ``u_scheduler.held_payload[9]`` and
-``u_scheduler.command[9]``). Each takes a spare flop of its own slot.
+west end 12 (24). Engines 0 and 1 use 5 and 1 NAND2 as inverters. The 37 new
+registers are engine 0's 8 (``command_pass[9]``, four ``stage_scale``
+stages, ``payload_scale``, ``pending_scale`` and ``scale``), 7, 6 and 5 in
+engines 1 to 3 (one stage fewer each), 4 in engine 4 (no stage) and 3 in
+engine 5 (no ``command_pass[9]``, whose command bit leaves the chain there),
+and the west end's 4 (``u_regport.scale``, ``u_regport.request_payload[9]``,
+``u_scheduler.held_payload[9]`` and ``u_scheduler.command[9]``). Each takes a
+spare flop of its own slot.
 
 Each spare is taken nearest to its inputs, in order from the inputs, and a
 cell that drives a changed pin nearest to its inputs and loads together. An
-input net is taken from the nearest copy of its signal behind buffers and
-inverter pairs, and from ahead of the inverter or buffer that drives it, so
-that the mapping absorbs the inversion and no small cell of the layout gets
-new loads. An input fed from an input port takes its copy behind the base's
-hold buffers, so that the register port's new flops keep the port's hold
-margin.
+input net is taken from ahead of the inverter or buffer that drives it, so
+that the mapping absorbs the inversion, and from the nearest copy of its
+signal behind buffers and inverter pairs. An input fed from an input port
+takes its copy behind the base's hold buffers. Existing drivers still gain
+loads (``pass_running`` gains one 130 um away), so the stage times the whole
+design and refuses a path under 0 ps of setup or 10 ps of hold, or any slew
+or load limit missed.
+
+After the mapping, the far loads of every net whose new wiring spans more than
+100 um are driven through a spare buffer of the load's slot, halfway. A scan
+input whose source stands within 20 um of its flop, and the data of a
+register that another clock's register feeds (``u_scheduler.held_payload[9]``
+from ``u_regport.request_payload[9]``), get a spare buffer too, for hold at
+FF. These take 49 more spares, 48 buffers and one OR2 with joined inputs, so
+442 spares are used in all (1,224 are placed).
 
 Clock leaves and scan chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1193,31 +1206,38 @@ scheduler's on ``clk_core``. A stage on a gated datapath leaf would not
 clock while no window is in flight and would lose a ``CTRL`` write made in
 HALT, so no new register hangs behind an engine's datapath gate.
 
-Each new flop joins the scan chain just ahead of the register whose clock it
-shares, a register of its own module, by moving that register's scan input
-to the new flop's output. Registers that share one such neighbour are put in
-the chain one after another. The chains grow by 37 flops in all, and every
-chain stays within 10% of the mean length.
+Each new flop joins the scan chain just ahead of a register of its own
+module on the same clock root, the one that adds the least scan wiring, by
+moving that register's scan input to the new flop's output. Its scan enable
+is the nearest copy of that register's. The chains grow to 1,141 to 1,153
+flops, 1.0% apart.
 
 Timing of the changed paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=========================================  ======================================
-path                                       budget at 833 ps (SS)
-=========================================  ======================================
-port register to second a-priori register  clock-to-output, about six spare
-                                           levels and the mux, under 700 ps
-pass start and reset to ``scale_next``     existing logic to about 600 ps, then
-to the mux select                          three spare levels
-delay stages, flop to flop                 one inverter, hold at FF over 10 ps
-``CTRL`` write to ``u_regport.scale``      ``clk_reg`` at 6.666 ns
-=========================================  ======================================
+The changed paths end at the second a-priori registers, the new flops and
+the moved pins. The limiting ones are the select paths: the core reset and
+the pass start (``begin_pass``, from ``pass_running``) reach ``scale_next``
+through existing logic, and then five or six spare levels to the mux. The
+port register's path through the scaler has 188 ps or more to spare. The
+reserve left at the second a-priori register, the level's ECO-point figure
+in place of the derivative's 300 ps goal, is per engine:
 
-Hold at FF is met by the wiring and the inverters between stages. Where a
-path falls under 10 ps, a spare buffer of the same slot is put in it. The
-reserve left at the second a-priori register after the change is the
-level's ECO-point figure, in place of the derivative's 300 ps goal, which a
-spent reserve cannot meet.
+======  ==================  ==============================
+engine  reserve left (ps)   from
+======  ==================  ==============================
+0       115.6               core reset
+1       117.1               core reset
+2       97.6                core reset
+3       142.5               core reset
+4       31.3                core reset
+5       47.2                core reset
+======  ==================  ==============================
+
+These are the layout tool's figures on the final layout (``cm1-eco-slack``).
+Hold at FF is met by the wiring, the inverters between stages and the spare
+buffers above, with at least 10 ps at sign-off. The ``CTRL`` write to
+``u_regport.scale`` is timed on ``clk_reg`` at 6.666 ns.
 
 Frozen comparison and checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1238,8 +1258,11 @@ A used spare is held to every rule of an ordinary register:
 - The flow check gives no used spare an exception from the clock and chain
   rules.
 
-Each is seen to fail on a bad input: a used flop on a gated leaf, a used flop
-left off its chain and a used flop whose clock is still tied. The level is
+The clock tree's exceptions and the crossing entries are compared with the
+used flops. Each is seen to fail on a bad input: a used flop on a gated leaf
+(the census and the HALT run on the netlist), a used flop left off its chain,
+a used flop whose clock is still tied, and a used flop left out of the
+exceptions or of its crossing. The level is
 closed by sign-off under its limits (the derivative's, at 833 ps) with setup
 met at SS, hold of at least 10 ps at FF in both modes, skew of at most 60 ps
 and the port registers within 35 ps of the mean with the new sinks, SLVT at

@@ -252,3 +252,71 @@ its own tree:
 
 All passed on ``compact_04``. The census failed on ``compact_01`` and
 ``compact_03``, whose soft-output group of engine 0 stood in the west end.
+
+Metal-only scaling on the compact derivative
+--------------------------------------------
+
+``scd_compact_m1`` has the variant RTL (``compact_m1/rtl.patch`` after the
+functional ECO's patch) and the functional ECO's patched bench, with
+``compact_m1/bench.patch`` on top. That patch makes ``+trace`` print every
+port of both clock domains in every cycle and adds the run ``scale_halt``: it
+drops a window into an empty queue so that the core halts, writes ``CTRL`` with
+``SCALE`` set while no window is in flight, re-arms, runs a first pass of two
+windows a lane with a-priori values and checks every lane against the model.
+
+=============================  ==================================================
+target                         what it shows
+=============================  ==================================================
+``cm1-bench``                  the base's 12 runs, the 5 scaling runs and
+                               ``scale_halt`` pass on the variant in both
+                               simulators (18 and 18)
+``cm1-bench-compare``          every run traced on ``scd_eco``'s RTL and on the
+                               variant is equal at every port in every cycle,
+                               nothing masked: 36 runs, 613,585 cycles, 76,657
+                               register cycles, 1,262,316 ``det_ext`` words with
+                               valid high, 24 ``ID`` reads
+``cm1-bench-compare-fails``    the comparison fails on a mux selected by
+                               ``scale`` instead of ``scale_next``
+                               (``tests/cases/cm1_scale_select_late.sed``, first
+                               at cycle 1113 of ``scale_edges``), and
+                               ``scale_halt`` fails on lane 0 alone with engine
+                               0's ``stage_scale[3]`` clocked only in a window
+                               (``tests/cases/cm1_scale_stage_gated.sed``)
+``cm1-rtl-equiv``              a miter of each engine of both RTLs (the SRAMs
+                               cut out and shared, the clock gate as a latch,
+                               both from an all-zero state) is proved equal by
+                               induction; the other files must be identical
+``cm1-netlist-runs``           the 5 scaling runs and ``scale_halt`` pass on the
+                               final netlist with the kit's cell models
+``cm1-netlist-runs-fails``     ``scale_halt`` fails on lane 0 with engine 0's
+                               ``stage_scale[3]`` flop on the datapath's gated
+                               leaf (``tests/cases/cm1_gated_leaf_netlist.sed``)
+=============================  ==================================================
+
+The per-engine proof assumes the same power-up state in both versions, and
+the copies used for it drop ``$isunknown`` from two assertions, which the
+miter removes anyway. Its bad copy (the late select) was found unequal at
+frame 533 by an earlier script and stays undecided within the target's
+bound with the final one, so the target has no failing case of its own. The
+equivalence tool, given both RTLs of ``scd_engine``, gave no answer after
+297 s, because the second a-priori register holds the scaled value in the
+variant.
+
+``make cm1-checks`` runs, on the final database in the derivative's tree:
+
+- the spare census with the change's table of used spares, which traces
+  every new sink's clock to its gate or root, and fails on engine 0's
+  ``stage_scale[3]`` flop moved to the datapath's gated leaf and on a used
+  flop whose clock is still on its tie net;
+- scan shift, with the chain lengths of the stitch report plus the planned
+  insertions, which fails on a used flop left off its chain;
+- the flow check, which excuses only unused spares and fails on a used flop
+  off its chain or with a tied clock;
+- the ECO-point check, which reports the reserve left at the second
+  a-priori register and fails on a floor of 1,000 ps;
+- the configuration check (``compact_m1/frozen_list.py``), which fails on a
+  used flop left out of the clock tree's exceptions or of its crossing;
+- the equivalence proof against the level's synthesis, the four-state reset
+  check, clocks, the unit census, and the bench targets above.
+
+All passed on ``cm1_06``.
