@@ -175,11 +175,16 @@ ci-compact-m1:
 include compact_m1/bench.mk
 include compact_m1/checks.mk
 
-# Picture of the level's final layout for runs/, slot 2 from 184.39 um
+# Pictures of the level's final layout for runs/, slot 2 from 184.39 um, and
+# of the used spares over the macros (flops red, logic blue, buffers for
+# reach green, for hold orange)
 .PHONY: cm1-pictures
 cm1-pictures: $(CM1_FINAL_DEF)
 	@mkdir -p $(COMPACT_TREE)/runs
 	$(COMPACT_MAKE) layout-pictures LEVEL_DEF=$(abspath $(CM1_FINAL_DEF)) LEVEL_DIR=$(abspath $(CM1_FLOW)) \
 	  PICTURE_NAME=scd_compact_m1 PICTURE_SLOT_LEFT=184.39 PICTURE_SLOT_RIGHT=267.41
 	convert $(COMPACT_TREE)/runs/scd_compact_m1_routed_full.png -resize 900x -colors 64 PNG8:runs/scd_compact_m1_routed.png
-	@ls -l runs/scd_compact_m1_routed.png
+	python3 compact_m1/change_picture.py --def $(CM1_FINAL_DEF) --used $(CM1_FLOW)/reports/spares_used.tsv \
+	  --lef $(foreach macro,fakeram7_128x64 fakeram7_256x32 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
+	  --out runs/scd_compact_m1_change.png
+	@ls -l runs/scd_compact_m1_routed.png runs/scd_compact_m1_change.png
