@@ -8,29 +8,33 @@ has to provide and what you get with the block.
 Revisions
 ---------
 
-Five levels of the block ship. Four have the same outline, pins, macros and
+Six levels of the block ship. Four have the same outline, pins, macros and
 power grid. ``scd`` and ``scd_eco`` also share their clock tree. ``scd_fast``
 has a clock tree built by the same script on its own placement, and
 ``scd_fast_m1`` shares the speed grade's cells, placement and clock tree.
 ``scd_compact`` is the base decoder in a shorter outline for a cost-down SoC,
-with the same macros, pin edges and pin order (section *Compact derivative*):
+with the same macros, pin edges and pin order (section *Compact derivative*),
+and ``scd_compact_m1`` shares its base layers, cells, placement and clock
+tree:
 
-===============  ==============================================================
-revision         function
-===============  ==============================================================
-``scd``          the base decoder; ``ID`` reads revision 1, ``CTRL[1]`` is
-                 ignored and reads 0
-``scd_eco``      the base decoder with the a-priori value scaled by 3/4 in every
-                 engine while ``CTRL.SCALE`` is 1; ``ID`` reads revision 2
-``scd_fast``     the speed grade: the base decoder closed with ``clk_core`` at
-                 1.3 GHz (769 ps), with the base's RTL and register map, so
-                 ``ID`` reads revision 1, and with spare cells for later changes
-``scd_fast_m1``  the speed grade after a metal-only ECO: ``det_ext`` carries
-                 the negation of the speed grade's value, and ``ID`` reads
-                 revision 3
-``scd_compact``  the base decoder from the base's synthesized netlist in an
-                 outline of 518.184 by 98.01 um; ``ID`` reads revision 1
-===============
+====================  ================================================================
+revision              function
+====================  ================================================================
+``scd``               the base decoder; ``ID`` reads revision 1, ``CTRL[1]`` is
+                      ignored and reads 0
+``scd_eco``           the base decoder with the a-priori value scaled by 3/4 in every
+                      engine while ``CTRL.SCALE`` is 1; ``ID`` reads revision 2
+``scd_fast``          the speed grade: the base decoder closed with ``clk_core`` at
+                      1.3 GHz (769 ps), with the base's RTL and register map, so
+                      ``ID`` reads revision 1, and with spare cells for later changes
+``scd_fast_m1``       the speed grade after a metal-only ECO: ``det_ext`` carries
+                      the negation of the speed grade's value, and ``ID`` reads
+                      revision 3
+``scd_compact``       the base decoder from the base's synthesized netlist in an
+                      outline of 518.184 by 98.01 um; ``ID`` reads revision 1
+``scd_compact_m1``    the derivative after a metal-only ECO: the a-priori scaling
+                      of ``scd_eco`` behind ``CTRL.SCALE``; ``ID`` reads revision 2
+====================  ================================================================
 
 ``CTRL.SCALE`` is 0 after a register reset, and with it left at 0 ``scd_eco``
 behaves exactly as ``scd`` at every port and in every cycle. Firmware reads
@@ -40,6 +44,12 @@ keep the scaling on. A change reaches the passes that start after its
 ``reg_ack``; to switch whole codewords, change it while the scheduler is in
 HALT. The specification's section *Functional ECO: a-priori scaling* gives
 the details.
+
+``scd_compact_m1`` behaves as ``scd_eco`` at every port and in every cycle,
+so firmware drives the scaling on it exactly as on ``scd_eco``, with the same
+``CTRL`` and ``ID``, and a ``CTRL`` write that changes ``SCALE`` while the core
+is ready takes up to 80 ``clk_reg`` cycles. With ``SCALE`` left at 0 it
+behaves as ``scd_compact``. Its views, pins and outline are the derivative's.
 
 ``scd_fast_m1`` is the speed grade for the new SoC, whose detector takes the
 a-priori value with the opposite sign to the LLR that it gives. Its
@@ -79,8 +89,9 @@ Views
 ``make views`` writes the hand-off views of ``scd`` into
 ``build/flow/views``, those of ``scd_eco`` into ``build/eco/flow/views``,
 those of ``scd_fast`` into ``build/fast/tree/build/flow/views``, those of
-``scd_fast_m1`` into ``build/fast_m1/flow/views`` and those of
-``scd_compact`` into ``build/compact/tree/build/flow/views``:
+``scd_fast_m1`` into ``build/fast_m1/flow/views``, those of ``scd_compact``
+into ``build/compact/tree/build/flow/views`` and those of ``scd_compact_m1``
+into ``build/compact_m1/flow/views``:
 
 ====================================  ====================================================
 file                                  contents
@@ -155,6 +166,26 @@ alone with the input delays at 0 ps, read 24.9 ps from a register-port input,
 21.0 ps from a detector input, 19.7 ps from an LDPC input, 31.1 ps from a scan
 input and 58.4 ps to an output. The derivative draws 150.1 mW in the workload
 at TT, with 0.45% of static IR drop.
+
+``scd_compact_m1`` has the derivative's outline, pins and clock tree, with 37
+new sinks on existing leaves: 35 spare flops on ``clk_core`` leaves and 2 on
+``clk_reg`` leaves, none behind a clock gate. Its whole sign-off (``cm1_06``)
+gives:
+
+=====================================  ==========  ==========  ==========
+figure                                 SS          TT          FF
+=====================================  ==========  ==========  ==========
+``clk_core`` mean insertion delay      377 ps      287 ps      236 ps
+``clk_reg`` mean insertion delay       387 ps      273 ps      210 ps
+=====================================  ==========  ==========  ==========
+
+The port registers of both clocks are clocked at most 15.4 ps from their
+clock's mean arrival with the new sinks, and the core skew is 36.5 ps. The
+worst hold at FF is 14.9 ps inside the block. It draws 148.9 mW in the
+workload at TT, with 0.45% of static IR drop. Of its spare cells, 442 are
+used and 782 stay free (``runs/compact_m1.rst`` lists the used ones by kind
+and slot), and 31.3 ps of setup reserve is left at engine 4's second
+a-priori register for a later change.
 
 Supplies
 --------

@@ -10,22 +10,22 @@ changed paths unless sign-off is named. The mapping scripts ran before the
 specification's section was written (``cm1_01`` to ``cm1_04``), and the
 section was then corrected from the review and from these runs.
 
-==============================  =========  =========  =========  =========  =========  =========
-figure                          ``01``     ``02``     ``03``     ``04``     ``05``     ``06``
-==============================  =========  =========  =========  =========  =========  =========
-spares used                     429        390        391        390        441        442
-spare buffers                   0          0          0          0          48         49
-setup of the changed paths      -219.8     -121.8     -24.5      +31.4      +32.2      +31.8
-hold, func and shift FF         +20.2      +1.3       +0.1       +27.1,     +19.8,     +19.8,
-                                                                 +20.2      +17.6      +19.8
-router DRC                      0          0          0          0          0          0
-sign-off setup SS, hold FF                                       +22.1,     +20.8,     +22.7,
-                                                                 +8.9       +7.3       +14.9
-sign-off electrical                                              33 pins    passes     passes
-                                                                 over
-sign-off equiv and rtl                                           fail (18   pass       pass
-                                                                 registers)
-==============================  =========  =========  =========  =========  =========  =========
+==============================  ===========  ===========  ===========  ===========  ===========  ===========
+figure                          ``01``       ``02``       ``03``       ``04``       ``05``       ``06``
+==============================  ===========  ===========  ===========  ===========  ===========  ===========
+spares used                     429          390          391          390          441          442
+spare buffers                   0            0            0            0            48           49
+setup of the changed paths      -219.8       -121.8       -24.5        +31.4        +32.2        +31.8
+hold, func and shift FF         +20.2        +1.3         +0.1         +27.1,       +19.8,       +19.8,
+                                                                       +20.2        +17.6        +19.8
+router DRC                      0            0            0            0            0            0
+sign-off setup SS, hold FF                                             +22.1,       +20.8,       +22.7,
+                                                                       +8.9         +7.3         +14.9
+sign-off electrical                                                    33 pins      passes       passes
+                                                                       over
+sign-off equiv and rtl                                                 fail (18     pass         pass
+                                                                       registers)
+==============================  ===========  ===========  ===========  ===========  ===========  ===========
 
 What limited each run
 ---------------------

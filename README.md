@@ -9,7 +9,7 @@ the SS corner (0.63 V, 100 C).
 
 ![Routed layout](runs/scd_routed.png)
 
-Five levels ship. `scd` is the base decoder. `scd_eco` adds, by a functional
+Six levels ship. `scd` is the base decoder. `scd_eco` adds, by a functional
 ECO on the routed base, the scaling of the LDPC a-priori value by 3/4 behind
 the enable `CTRL.SCALE`, which is off after reset. The speed grade `scd_fast`
 is the base decoder closed with `clk_core` at 1.3 GHz (769 ps), so six engines
@@ -21,15 +21,27 @@ the new SoC's detector, and `ID` reads revision 3. The compact derivative
 `scd_compact` is the base decoder, from the base's synthesized netlist, in a
 shorter outline for a cost-down SoC: 518.18 by 98.01 um (50,787 um2 against
 58,853 um2) from a starting utilization of 68%, with the macros of each
-engine slot arranged again and the base's pin order.
+engine slot arranged again and the base's pin order. `scd_compact_m1` gives
+the derivative the a-priori scaling of `scd_eco` by a metal-only ECO on its
+routed database, with its spare cells and wiring alone, so that its base
+layers go to tape-out as they are. Firmware sees the registers of `scd_eco`
+and revision 2; inside, the scaler stands ahead of the second a-priori
+register.
 
 ![Compact derivative](runs/scd_compact_routed.png)
+
+![Spares used by the metal-only scaling](runs/scd_compact_m1_change.png)
+
+The second picture shows the spares that `scd_compact_m1` uses over the
+derivative's macros: flops red, logic blue, buffers for reach green and for
+hold orange.
 
 **Status: release 1.3, signed off.** `make release` in a clean clone at commit `fb34d05` (run `release_04`, 191 minutes, exit 0) gave SIGNOFF PASS under the release bars on all five levels, `scd`, `scd_eco`, `scd_fast`, `scd_fast_m1` and `scd_compact`, with every recorded figure matched, and every own script passed on the five layouts. The four released levels rebuilt to the same final databases as release 1.2. Excerpts are in `runs/signoff_release_04.rst`, and the figures in `runs/signoff.csv`. Release 1.2 was `eda6986` (run `release_03`), release 1.1 `731b043` (run `release_02`) and release 1.0 `c10ef6b` (run `release_01`).
 
 RTL freeze: commit `d50c5c9`. The one RTL change since then is outside
 synthesis (the assertions' arming, commit `a047c60`). The ECOs' RTL changes
-are the patches `eco/rtl.patch` and `fast_m1/rtl.patch`.
+are the patches `eco/rtl.patch`, `fast_m1/rtl.patch` and
+`compact_m1/rtl.patch` (after the functional ECO's).
 
 ## Targets and results
 
@@ -44,31 +56,33 @@ sign-off of its layout `fast_07` (`runs/fast_spares.rst`), and the
 figures, and the own checks named. The `scd_compact` column comes from the
 whole sign-off of its layout `compact_04` (`runs/compact.rst`), rebuilt by
 `release_04` with the same recorded figures. `release_04` rebuilt every level
-to the same final databases.
+to the same final databases. The `scd_compact_m1` column comes from the whole
+sign-off of its layout `cm1_06` (`runs/compact_m1.rst`) and the own checks
+named.
 
-| target | limit | `scd` | `scd_eco` | `scd_fast` | `scd_fast_m1` | `scd_compact` | source |
-|---|---|---|---|---|---| --- |---|
-| core clock, setup | 833 ps at SS (769 ps for `scd_fast` and `scd_fast_m1`), 25 ps uncertainty, 5% OCV | +30.0 ps | +30.0 ps | +21.1 ps at 769 ps | +21.1 ps at 769 ps | +22.7 ps | sign-off timing, worst slack func SS |
-| hold | 8 ps uncertainty, also at FF | +11.2 ps (func FF), +11.2 ps (shift FF) | +11.2 ps (func FF), +11.2 ps (shift FF) | +14.8 ps (func FF), +14.8 ps (shift FF) | +14.8 ps (func FF), +14.8 ps (shift FF) | +14.8 ps (func FF), +14.8 ps (shift FF) | sign-off timing |
-| hold margin kept for the top level | 10 ps at FF | met | met | met | met | met | sign-off timing |
-| port budgets | det 375/333 ps, LDPC 333 ps, register port 3.3 ns | met | met | met | met, `det_ext` +54.7 ps | met | sign-off timing |
-| core skew | 60 ps | 28.7 ps | 29.3 ps | 32.0 ps (own check) | 32.0 ps (own check) | 36.6 ps | sign-off clocks, `check-clocks` |
-| port registers from the mean | 35 ps | 8.9 ps | 8.8 ps | 14.7 ps | 14.7 ps | 15.4 ps | sign-off clocks |
-| SLVT share | at most 28% of cells | 7.0% | 7.2% | 8.9% | 8.9% | 7.2% | `check-census-final` |
-| static IR drop | 3% per rail | 0.69% at 149.4 mW | 0.69% at 148.2 mW | 0.64% at 156.2 mW | 0.64% at 156.2 mW | 0.45% at 150.1 mW | sign-off ir, power (estimate: typical SRAM views) |
-| DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean | sign-off drc, lvs (see below) |
-| die area | at most 58,900 um2 (outline frozen) | 58,853 um2 | 58,853 um2 | 58,853 um2 | 58,853 um2 | 50,787.2 um2 (at most 50,900 um2) | sign-off layout |
-| utilization | 58% at the start | 59.9% routed | 60.0% routed | 60.3% routed | 60.3% routed | 68.01% at the start, 69.7% routed | sign-off placement |
-| cells | planned at about 75,000, ceiling 150,000 | 62,827 synthesized | 62,406 synthesized (patched RTL) | 62,757 synthesized | 63,800 synthesized (patched RTL) | 62,827 synthesized (the base's netlist) | synthesis |
-| spare cells | 1% to 2% of cells, within 25 um of every port register | | | 1,152 and 72 ties, 1.66%, 15.9 um | 61 used | 1,152 and 72 ties, 1.66%, 14.3 um | `fast-spare-census`, `m1-spare-census` |
-| scan | 12 chains within 10% | 12 chains of 1,140 to 1,141 flops | 12 chains of 1,141 to 1,166 flops (spread 2.2%) | 12 chains of 1,140 to 1,141 flops | 12 chains of 1,140 to 1,141 flops | 12 chains of 1,140 to 1,141 flops | `check-scan-final`, `check-scan-eco` |
-| ECO reserve | 300 ps at the a-priori inputs | 384 to 427 ps | used by the scaler | 347 to 365 ps (ECO not applied) | 347 to 365 ps | 375 to 434 ps | `check-eco-slack` |
-| ECO size | at most 500 cells added or moved (`scd_eco`), none (`scd_fast_m1`) | | 435 added, 0 moved |  | 0 added, 0 moved, 142 nets routed again |  | sign-off frozen and goals |
-| turnaround | at most 272 cycles | 266 | 266 | 266 | 266 | 266 | bench |
-| throughput | at least 7.2 Gb/s (7.8 Gb/s at 769 ps) | 7.2029 Gb/s | 7.2029 Gb/s (enable on) | 7.8023 Gb/s (goal 7.8) | 7.8023 Gb/s | 7.2029 Gb/s | bench `workload`, `scale_workload` |
-| router DRC | none | 0 | 0 | 0 | 0 | 0 | sign-off routing |
-| bench, coverage | every run passes | 12 of 12, 99.8% lines, 99.5% branches | 12 of 12, 99.8% lines, 99.5% branches | 12 of 12, 99.8% lines, 99.5% branches | 12 of 12 (patched bench), 99.8% lines, 99.5% branches | 12 of 12, 99.8% lines, 99.5% branches | sign-off bench, coverage |
-| mutants | caught or shown equivalent | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | sign-off mutants |
+| target | limit | `scd` | `scd_eco` | `scd_fast` | `scd_fast_m1` | `scd_compact` | `scd_compact_m1` | source |
+|---|---|---|---|---|---|---|---|---|
+| core clock, setup | 833 ps at SS (769 ps for `scd_fast` and `scd_fast_m1`), 25 ps uncertainty, 5% OCV | +30.0 ps | +30.0 ps | +21.1 ps at 769 ps | +21.1 ps at 769 ps | +22.7 ps | +22.7 ps | sign-off timing, worst slack func SS |
+| hold | 8 ps uncertainty, also at FF | +11.2 ps (func FF), +11.2 ps (shift FF) | +11.2 ps (func FF), +11.2 ps (shift FF) | +14.8 ps (func FF), +14.8 ps (shift FF) | +14.8 ps (func FF), +14.8 ps (shift FF) | +14.8 ps (func FF), +14.8 ps (shift FF) | +14.9 ps (func FF), +14.9 ps (shift FF) | sign-off timing |
+| hold margin kept for the top level | 10 ps at FF | met | met | met | met | met | met | sign-off timing |
+| port budgets | det 375/333 ps, LDPC 333 ps, register port 3.3 ns | met | met | met | met, `det_ext` +54.7 ps | met | met | sign-off timing |
+| core skew | 60 ps | 28.7 ps | 29.3 ps | 32.0 ps (own check) | 32.0 ps (own check) | 36.6 ps | 36.5 ps | sign-off clocks, `check-clocks` |
+| port registers from the mean | 35 ps | 8.9 ps | 8.8 ps | 14.7 ps | 14.7 ps | 15.4 ps | 15.4 ps | sign-off clocks |
+| SLVT share | at most 28% of cells | 7.0% | 7.2% | 8.9% | 8.9% | 7.2% | 7.2% | `check-census-final` |
+| static IR drop | 3% per rail | 0.69% at 149.4 mW | 0.69% at 148.2 mW | 0.64% at 156.2 mW | 0.64% at 156.2 mW | 0.45% at 150.1 mW | 0.45% at 148.9 mW | sign-off ir, power (estimate: typical SRAM views) |
+| DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean | sign-off drc, lvs (see below) |
+| die area | at most 58,900 um2 (outline frozen) | 58,853 um2 | 58,853 um2 | 58,853 um2 | 58,853 um2 | 50,787.2 um2 (at most 50,900 um2) | 50,787.2 um2 (at most 50,900 um2) | sign-off layout |
+| utilization | 58% at the start | 59.9% routed | 60.0% routed | 60.3% routed | 60.3% routed | 68.01% at the start, 69.7% routed | 69.7% routed | sign-off placement |
+| cells | planned at about 75,000, ceiling 150,000 | 62,827 synthesized | 62,406 synthesized (patched RTL) | 62,757 synthesized | 63,800 synthesized (patched RTL) | 62,827 synthesized (the base's netlist) | 62,189 synthesized (variant RTL) | synthesis |
+| spare cells | 1% to 2% of cells, within 25 um of every port register | | | 1,152 and 72 ties, 1.66%, 15.9 um | 61 used | 1,152 and 72 ties, 1.66%, 14.3 um | 442 used: 37 flops, 356 logic, 49 buffers | `fast-spare-census`, `m1-spare-census`, `cm1-spare-census` |
+| scan | 12 chains within 10% | 12 chains of 1,140 to 1,141 flops | 12 chains of 1,141 to 1,166 flops (spread 2.2%) | 12 chains of 1,140 to 1,141 flops | 12 chains of 1,140 to 1,141 flops | 12 chains of 1,140 to 1,141 flops | 12 chains of 1,141 to 1,153 flops (spread 1.0%) | `check-scan-final`, `check-scan-eco`, `cm1-scan` |
+| ECO reserve | 300 ps at the a-priori inputs | 384 to 427 ps | used by the scaler | 347 to 365 ps (ECO not applied) | 347 to 365 ps | 375 to 434 ps | 31.3 ps left (engine 4), the level's own figure | `check-eco-slack`, `cm1-eco-slack` |
+| ECO size | at most 500 cells added or moved (`scd_eco`), none (`scd_fast_m1`, `scd_compact_m1`) | | 435 added, 0 moved |  | 0 added, 0 moved, 142 nets routed again |  | 0 added, 0 moved, 779 nets routed again | sign-off frozen and goals |
+| turnaround | at most 272 cycles | 266 | 266 | 266 | 266 | 266 | 266 | bench |
+| throughput | at least 7.2 Gb/s (7.8 Gb/s at 769 ps) | 7.2029 Gb/s | 7.2029 Gb/s (enable on) | 7.8023 Gb/s (goal 7.8) | 7.8023 Gb/s | 7.2029 Gb/s | 7.2029 Gb/s | bench `workload`, `scale_workload` |
+| router DRC | none | 0 | 0 | 0 | 0 | 0 | 0 | sign-off routing |
+| bench, coverage | every run passes | 12 of 12, 99.8% lines, 99.5% branches | 12 of 12, 99.8% lines, 99.5% branches | 12 of 12, 99.8% lines, 99.5% branches | 12 of 12 (patched bench), 99.8% lines, 99.5% branches | 12 of 12, 99.8% lines, 99.5% branches | 12 of 12 (patched bench), 99.8% lines, 99.5% branches | sign-off bench, coverage |
+| mutants | caught or shown equivalent | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | sign-off mutants |
 
 Every own script passed on the five layouts in the same run: the flow and
 floorplan checks, scan shift through every chain, the four-state reset check,
@@ -113,7 +127,18 @@ seen to fail on a bad input kept in `tests/cases`.
   of the macro pins and lane pins over their own channels are the project's
   own checks (`make compact-checks`), not sign-off's.
 - Sign-off does not know which cells are spares. Their census, reach and use
-  are the project's own checks.
+  are the project's own checks, and so are the rules that hold a used spare
+  flop as a register: its clock leaf traced to its gate or root, its place in
+  its chain and the chain lengths against the stitch report plus the planned
+  insertions (`make cm1-checks`).
+- `scd_compact_m1` is compared with `scd_eco` by the project's trace
+  comparison over every run of the patched bench and by a per-engine proof of
+  the two RTLs (`cm1-bench-compare`, `cm1-rtl-equiv`), not by sign-off. The
+  proof assumes the same power-up state in both and has no failing case of
+  its own.
+- `scd_compact_m1` keeps 31.3 ps of reserve at engine 4's second a-priori
+  register, on the select path from the core reset; a further change there has
+  little room.
 
 ## Open items
 
@@ -140,11 +165,16 @@ design and bench groups for `scd_fast_m1`. Beside them the compact derivative
 is laid out from the base's synthesized netlist through detailed routing, with
 its floorplan, utilization and pin-order checks and their failing cases, its
 early sign-off, flow check and equivalence proof, and the command's lock,
-design and bench groups for `scd_compact`. Last comes the early sign-off of the
-base's placed design. It took 32 minutes (1,945 s) in a fresh clone on this
-machine at commit `7c7e32f`, never alone: beside the derivative's recording
-and record-check runs of the sign-off command and its own checks, and for its
-last 13 minutes beside the release run.
+design and bench groups for `scd_compact`, and then the metal-only scaling on
+its routed database with its equivalence proof, the used spares' checks and
+their failing cases, the runs on the final netlist, the trace comparison with
+`scd_eco` and the proof of the two RTLs, and the command's lock, design and
+bench groups for `scd_compact_m1`. Last comes the early sign-off of the base's
+placed design. Before the sixth level it took 32 minutes (1,945 s) in a fresh
+clone on this machine at commit `7c7e32f`, never alone: beside the
+derivative's recording and record-check runs of the sign-off command and its
+own checks, and for its last 13 minutes beside the release run. With the sixth
+level it has not yet been timed alone.
 Other targets:
 
 | target | what it does |
@@ -157,8 +187,10 @@ Other targets:
 | `make m1-layout`, `m1-checks`, `m1-bench-compare` | the metal-only ECO: its stage on the speed grade's final database, every own check on its layout, and the trace comparison with the speed grade |
 | `make compact-final`, `compact-views`, `compact-checks` | the compact derivative: the base's netlist laid out to GDS in its own tree under `build/compact`, its views, and every own check on its layout |
 | `make compact-slot-report`, `compact-pin-order-file` | density and global-route overflow of each slot; the pin order written again from the base's final layout |
-| `make views` | hand-off views of the five levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode |
-| `make signoff` | rebuild the five levels to GDS (the base and the speed grade side by side), write the views, run the whole sign-off command on each and every own check on every layout |
+| `make cm1-plan`, `cm1-layout`, `cm1-checks`, `views-cm1` | the metal-only scaling on the derivative: the mapping's count by kind and slot before any wiring, its stage on the derivative's final database, every own check on its layout, and its views |
+| `make cm1-bench`, `cm1-bench-compare`, `cm1-rtl-equiv` | its bench in both simulators, the trace comparison with `scd_eco`'s RTL, and the proof of the two RTLs engine by engine |
+| `make views` | hand-off views of the six levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode |
+| `make signoff` | rebuild the six levels to GDS (the base and the speed grade side by side), write the views, run the whole sign-off command on each and every own check on every layout |
 | `make release` | `make signoff` with the command's release bars |
 | `make pictures` | the pictures in `runs/` |
 
@@ -166,14 +198,14 @@ The flow writes into `build/`, which should be a link to a folder outside the
 checkout. The tools that each step uses, and their versions, are listed in
 `tools/README.rst`. The sign-off command `signoff` is installed on the machine
 and configured in `signoff/scd.toml`, `signoff/scd_eco.toml`,
-`signoff/scd_fast.toml`, `signoff/scd_fast_m1.toml` and
-`signoff/scd_compact.toml`.
+`signoff/scd_fast.toml`, `signoff/scd_fast_m1.toml`,
+`signoff/scd_compact.toml` and `signoff/scd_compact_m1.toml`.
 
 ## Documents
 
 | document | contents |
 |---|---|
-| `doc/specification.rst` | function, structure, floorplan, budgets, the ECO, the speed grade, its spare cells and the metal-only ECO, the compact derivative |
+| `doc/specification.rst` | function, structure, floorplan, budgets, the ECO, the speed grade, its spare cells and the metal-only ECO, the compact derivative and its metal-only scaling |
 | `doc/interface.rst` | ports, registers of every level and resets |
 | `doc/floorplan_notes.rst` | outline, slots, grid, scan, clock tree and routing, and the compact derivative's |
 | `doc/verification.rst` | testbench runs, coverage, mutants and own checks |
