@@ -244,6 +244,48 @@ fill and taps, and utilization counts cells, taps and macros over the core.
      - 0
      - ``scd`` / ``scd_eco`` / ``scd_fast`` / ``scd_fast_m1`` / ``scd_compact``
 
+   * - ``cm1_01`` to ``cm1_03``
+     - variant RTL (``compact_m1/rtl.patch``)
+     - metal-only mapping on ``compact_04``: spares at their inputs, inputs
+       ahead of inverters, copies through inverter pairs
+     - -219.8 / -121.8 / -24.5 (changed paths)
+     - 0
+     - +20.2 / +1.3 / +0.1 (changed paths)
+     - 0
+     - 0
+     - 429 / 390 / 391 spares, 0 cells added or moved
+
+   * - ``cm1_04``
+     - variant RTL
+     - every inverter or buffer ahead of an input absorbed, sign-off
+       ``--only``
+     - +22.1 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - 33 slew
+     - 0
+     - 390 spares; equiv and rtl failed on 18 register-port registers
+
+   * - ``cm1_05``
+     - variant RTL
+     - proved substitution, spare buffers for reach, chain places by wiring
+     - +20.8 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 0
+     - 0
+     - 441 spares
+
+   * - ``cm1_06``
+     - variant RTL
+     - hold buffer at the ``clk_reg`` capture, whole sign-off
+     - +22.7 (sign-off)
+     - 0
+     - +14.9 (sign-off)
+     - 0
+     - 0
+     - 442 spares, 0 cells added or moved, 779 nets routed again
+
 Records: ``place_01.rst``, ``route_01.rst``, ``route_02.rst``,
 ``signoff_route_02.rst``, ``route_03.rst``, ``signoff_route_03.rst`` (the whole sign-off
 that passed), ``route_04.rst`` (hold margin at FF), ``signoff_route_04.rst``
@@ -256,4 +298,5 @@ padding by class and its spare cells, ``fast_06`` and ``fast_07``),
 ``fast_m1.rst`` (the metal-only ECO ``m1_01``), ``signoff_release_03.rst``
 (release 1.2, the four levels), ``compact.rst`` (the compact derivative
 ``scd_compact``, runs ``compact_01`` to ``compact_04``), ``signoff_release_04.rst``
-(release 1.3, the five levels).
+(release 1.3, the five levels), ``compact_m1.rst`` (the metal-only scaling
+``scd_compact_m1`` on the derivative, runs ``cm1_01`` to ``cm1_06``).
