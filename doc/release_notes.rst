@@ -1,6 +1,64 @@
 Sausalito-SCD release notes
 ===========================
 
+Release 1.4
+-----------
+
+Release 1.4 is commit ``10523f9``, signed off by one ``make release`` in a
+clean clone with an empty build folder (run ``release_05``, 201 minutes):
+the sign-off command gave SIGNOFF PASS with its release bars on ``scd``,
+``scd_eco``, ``scd_fast``, ``scd_fast_m1``, ``scd_compact`` and
+``scd_compact_m1``, the record group passing on each, and every own script
+passed on the six layouts. Before it, the new level was recorded by a whole sign-off and its record
+checked by a second run.
+
+What is new
+~~~~~~~~~~~
+
+- ``scd_compact_m1``, the a-priori scaling of ``scd_eco`` on the compact
+  derivative as a metal-only ECO of its routed database: 442 of its 1,224
+  spare cells used (37 flops, 356 logic, 49 buffers), 779 nets routed again,
+  no cell added, moved, removed or resized. Firmware sees the registers of
+  ``scd_eco`` and revision 2. Setup +22.7 ps at SS, hold +14.9 ps at FF in
+  both modes, 31.3 ps of reserve left at the second a-priori register (run
+  ``cm1_06``).
+- Its RTL is a variant of the functional ECO's patch with the scaler ahead
+  of the second a-priori register, selected by the next value of the pass
+  setting. It equals ``scd_eco``'s RTL at every port in every cycle of every
+  run of the patched bench in both simulators, and a per-engine proof shows
+  the two RTLs equal.
+- The used spares are held to the rules of a register by the census (clock
+  traced to its gate or root), the scan check (stitch report plus planned
+  insertions) and the flow check, and the ECO-point check reports the reserve
+  left. A bench run sets ``CTRL.SCALE`` in HALT and runs a pass, on the RTL
+  and on the final netlist.
+- One metal-only stage (``flow/metal_eco.tcl``) serves both metal-only
+  levels, and refuses any slew or load limit missed and any design path under
+  0 ps setup or 10 ps hold.
+- The specification and the derivative's settings give the spare groups'
+  cost at the soft output's edge as the run record has it: 12 ps on the soft
+  output and about 5 ps on the recursions.
+- ``make views``, ``make signoff`` and ``make release`` cover the six levels,
+  and CI runs the metal-only stage on the derivative after its layout.
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+No RTL of the five released levels, no testbench of theirs and no
+constraint changed. Their final databases are those of release 1.3, byte for
+byte, with the same recorded figures. The speed grade's metal-only ECO now
+runs in the shared stage and rebuilds to the same database.
+
+Known limits
+~~~~~~~~~~~~
+
+- The change is mapped onto the spare kinds by open tools; the team's
+  synthesis, tried on the same regions, left the changed paths 47.9 ps short.
+- The reserve left at engine 4's second a-priori register is 31.3 ps, on the
+  select path from the core reset.
+- CI with the sixth level has not yet been timed alone on this machine.
+- The limits of releases 1.0 to 1.3 hold as well.
+
 Release 1.3
 -----------
 

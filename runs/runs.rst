@@ -286,6 +286,16 @@ fill and taps, and utilization counts cells, taps and macros over the core.
      - 0
      - 442 spares, 0 cells added or moved, 779 nets routed again
 
+   * - ``release_05``
+     - ``d50c5c9``, the three patches of the ECOs and the variant
+     - ``make release`` on the six levels
+     - +30.0 / +30.0 / +21.1 / +21.1 / +22.7 / +22.7 (sign-off)
+     - 0
+     - +11.2 / +11.2 / +14.8 / +14.8 / +14.8 / +14.9 (sign-off)
+     - 0
+     - 0
+     - ``scd`` / ``scd_eco`` / ``scd_fast`` / ``scd_fast_m1`` / ``scd_compact`` / ``scd_compact_m1``
+
 Records: ``place_01.rst``, ``route_01.rst``, ``route_02.rst``,
 ``signoff_route_02.rst``, ``route_03.rst``, ``signoff_route_03.rst`` (the whole sign-off
 that passed), ``route_04.rst`` (hold margin at FF), ``signoff_route_04.rst``
@@ -299,4 +309,5 @@ padding by class and its spare cells, ``fast_06`` and ``fast_07``),
 (release 1.2, the four levels), ``compact.rst`` (the compact derivative
 ``scd_compact``, runs ``compact_01`` to ``compact_04``), ``signoff_release_04.rst``
 (release 1.3, the five levels), ``compact_m1.rst`` (the metal-only scaling
-``scd_compact_m1`` on the derivative, runs ``cm1_01`` to ``cm1_06``).
+``scd_compact_m1`` on the derivative, runs ``cm1_01`` to ``cm1_06``),
+``signoff_release_05.rst`` (release 1.4, the six levels).

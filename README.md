@@ -36,7 +36,7 @@ The second picture shows the spares that `scd_compact_m1` uses over the
 derivative's macros: flops red, logic blue, buffers for reach green and for
 hold orange.
 
-**Status: release 1.3, signed off.** `make release` in a clean clone at commit `fb34d05` (run `release_04`, 191 minutes, exit 0) gave SIGNOFF PASS under the release bars on all five levels, `scd`, `scd_eco`, `scd_fast`, `scd_fast_m1` and `scd_compact`, with every recorded figure matched, and every own script passed on the five layouts. The four released levels rebuilt to the same final databases as release 1.2. Excerpts are in `runs/signoff_release_04.rst`, and the figures in `runs/signoff.csv`. Release 1.2 was `eda6986` (run `release_03`), release 1.1 `731b043` (run `release_02`) and release 1.0 `c10ef6b` (run `release_01`).
+**Status: release 1.4, signed off.** `make release` in a clean clone at commit `10523f9` (run `release_05`, 201 minutes, exit 0) gave SIGNOFF PASS under the release bars on all six levels, `scd`, `scd_eco`, `scd_fast`, `scd_fast_m1`, `scd_compact` and `scd_compact_m1`, with every recorded figure matched, and every own script passed on the six layouts. The five released levels rebuilt to the same final databases as release 1.3, and `scd_compact_m1` to that of `cm1_06`. Excerpts are in `runs/signoff_release_05.rst`, and the figures in `runs/signoff.csv`. Release 1.3 was `fb34d05` (run `release_04`), release 1.2 `eda6986` (run `release_03`), release 1.1 `731b043` (run `release_02`) and release 1.0 `c10ef6b` (run `release_01`).
 
 RTL freeze: commit `d50c5c9`. The one RTL change since then is outside
 synthesis (the assertions' arming, commit `a047c60`). The ECOs' RTL changes
@@ -58,7 +58,8 @@ whole sign-off of its layout `compact_04` (`runs/compact.rst`), rebuilt by
 `release_04` with the same recorded figures. `release_04` rebuilt every level
 to the same final databases. The `scd_compact_m1` column comes from the whole
 sign-off of its layout `cm1_06` (`runs/compact_m1.rst`) and the own checks
-named.
+named, and `release_05` rebuilt all six levels to the same final databases
+with the same recorded figures.
 
 | target | limit | `scd` | `scd_eco` | `scd_fast` | `scd_fast_m1` | `scd_compact` | `scd_compact_m1` | source |
 |---|---|---|---|---|---|---|---|---|
@@ -84,17 +85,20 @@ named.
 | bench, coverage | every run passes | 12 of 12, 99.8% lines, 99.5% branches | 12 of 12, 99.8% lines, 99.5% branches | 12 of 12, 99.8% lines, 99.5% branches | 12 of 12 (patched bench), 99.8% lines, 99.5% branches | 12 of 12, 99.8% lines, 99.5% branches | 12 of 12 (patched bench), 99.8% lines, 99.5% branches | sign-off bench, coverage |
 | mutants | caught or shown equivalent | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | sign-off mutants |
 
-Every own script passed on the five layouts in the same run: the flow and
+Every own script passed on the six layouts in `release_05`: the flow and
 floorplan checks, scan shift through every chain, the four-state reset check,
 clock skew and port registers at SS and FF, the ECO-point slack, the
-equivalence proofs of the five final netlists, the SLVT census, the ECO's
+equivalence proofs of the six final netlists, the SLVT census, the ECO's
 power grid against the base's, the spare census of the speed grade and the
-derivative and the spares used by the metal-only ECO, the derivative's
-starting utilization, die limit, pin order and strips, all 12 base runs, the 17 runs of the
-functional ECO's bench and the 12 runs of the metal-only ECO's bench in both
-simulators, the cycle-exact comparison of 11 base runs with the functional
-ECO's enable off, and the trace comparison of every run of the speed grade
-with the metal-only ECO (`det_ext` negated, revision 3). Each check was also
+derivative and the spares used by both metal-only ECOs, the derivative's
+starting utilization, die limit, pin order and strips, all 12 base runs, the
+17 runs of the functional ECO's bench, the 12 runs of the metal-only ECO's
+bench and the 18 runs of `scd_compact_m1`'s bench in both simulators, the
+cycle-exact comparison of 11 base runs with the functional ECO's enable off,
+the trace comparison of every run of the speed grade with the metal-only ECO
+(`det_ext` negated, revision 3), the trace comparison of every run of
+`scd_eco`'s RTL with `scd_compact_m1`'s and the per-engine proof of the two,
+and the scaling runs on `scd_compact_m1`'s final netlist. Each check was also
 seen to fail on a bad input kept in `tests/cases`.
 
 ## What sign-off does not check
@@ -212,5 +216,5 @@ and configured in `signoff/scd.toml`, `signoff/scd_eco.toml`,
 | `doc/design_review.rst` | review findings and the tests that cover them |
 | `doc/integration.rst` | what the top level provides and gets, the levels and the spare-cell plan |
 | `doc/closure.rst` | final figures of every level, exceptions, ECO counts, spare cells |
-| `doc/release_notes.rst` | releases 1.0 to 1.3 |
+| `doc/release_notes.rst` | releases 1.0 to 1.4 |
 | `runs/` | run table, run records and pictures |
