@@ -340,8 +340,9 @@ Metal-only scaling on the compact derivative
 
 ``scd_compact_m1`` is the variant RTL made on the routed database of
 ``scd_compact`` with its spares and wiring alone (run ``cm1_06``, whole
-sign-off in ``build/signoff_cm1_whole``, run record ``compact_m1.rst``). No
-cell was added, moved, removed or resized; 442 spares are used (356 logic,
+sign-off in ``build/signoff_cm1_whole``, run record ``compact_m1.rst``;
+``release_05`` rebuilt it to the same final database and passed with the same
+recorded figures). No cell was added, moved, removed or resized; 442 spares are used (356 logic,
 37 flops, 49 buffers for reach and hold). Worst slack in ps:
 
 ============  ======  ==============  ==============
