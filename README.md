@@ -174,11 +174,9 @@ its routed database with its equivalence proof, the used spares' checks and
 their failing cases, the runs on the final netlist, the trace comparison with
 `scd_eco` and the proof of the two RTLs, and the command's lock, design and
 bench groups for `scd_compact_m1`. Last comes the early sign-off of the base's
-placed design. Before the sixth level it took 32 minutes (1,945 s) in a fresh
-clone on this machine at commit `7c7e32f`, never alone: beside the
-derivative's recording and record-check runs of the sign-off command and its
-own checks, and for its last 13 minutes beside the release run. With the sixth
-level it has not yet been timed alone.
+placed design. It took 36 minutes (2,185 s) in a fresh clone with an empty
+home folder on this machine at commit `813dfb0`, with nothing else running,
+and passed.
 Other targets:
 
 | target | what it does |
