@@ -1020,11 +1020,50 @@ module scd_tb;
     read_all_counters();
   endtask
 
+  // Lost start after a committed slot whose pass has more slots
+  //
+  // The distance sweeps the flush across the forward seed that engine 5
+  // sends to engine 0 for the next slot. The codewords that follow start on
+  // the other context, and their second passes read the seeds of the first.
+  task automatic held_seed_case(int distance);
+    pass_plan_t plan[$];
+    int committed_before;
+    arm();
+    push_descriptor(0, 4, 1, 0);
+    wait_run();
+    sync_core();
+    committed_before = model.committed_windows;
+    build_uniform_slot(0, MIXED);
+    void'(push_built());
+    push_idle(distance - WINDOW);
+    build_uniform_slot(0, MIXED);
+    slot_pins[0].det_start = 0;
+    void'(push_built());
+    wait_drained();
+    expect_model($sformatf("held seed %0d windows", distance), model.committed_windows == committed_before + 6);
+    expect_model($sformatf("held seed %0d halt", distance), model.state == HALT);
+
+    // Two codewords after the re-arm
+    arm();
+    plan.push_back(plan_entry(1, 2, 1, 0));
+    plan.push_back(plan_entry(0, 4, 1, 0));
+    plan.push_back(plan_entry(1, 2, 0, 0));
+    plan.push_back(plan_entry(0, 4, 0, 0));
+    run_plan(plan, 0);
+
+    // Halt on an empty queue for the next case
+    build_uniform_slot(0, MIXED);
+    void'(push_built());
+    wait_drained();
+    expect_model($sformatf("held seed %0d empty queue", distance), model.state == HALT);
+  endtask
+
   task automatic test_framing();
     int faults[$] = '{FAULT_WAIT_IDLE, FAULT_LATE, FAULT_SHORT, FAULT_LONG, FAULT_LONG_LANE, FAULT_GAPPED, FAULT_STEP_START,
                       FAULT_STEP_MIDDLE, FAULT_LOST_START, FAULT_RESTART, FAULT_LDPC_VALID, FAULT_LDPC_START};
     pass_plan_t plan[$];
     power_up(2);
+    for (int distance = WINDOW + 1; distance <= WINDOW + 32; distance++) held_seed_case(distance);
     foreach (faults[i]) framing_case(faults[i]);
 
     // Flushed contexts give uniform seeds to a later pass
