@@ -74,7 +74,12 @@ request. ``reg_addr[1:0]`` is ignored. Requests are served one at a time, in
 order, and a request that needs the core takes up to 40 ``clk_reg`` cycles. In
 ``scd_eco`` and ``scd_compact_m1`` a ``CTRL`` write that changes ``SCALE``
 while the core is ready takes up to 80, because the configuration is sent to
-the core first.
+the core first. These bounds include any wait behind the configuration that
+the port sends on its own after the core's ready level rises or after a
+register reset. A ``DESC`` write that does not wait behind that configuration
+takes up to 11 ``clk_reg`` cycles, so one ``DESC`` write a pass keeps up with
+N = 2, whose pass lasts 256 ``clk_core`` cycles (32 ``clk_reg`` cycles at
+833 ps).
 
 Register map
 ~~~~~~~~~~~~
@@ -166,9 +171,15 @@ descriptor pushed in the cycle a pass takes the head       both happen
 ``ARM`` outside HALT, or before the configuration          ignored
 refresh
 counter clear in the cycle the counter counts              the counter reads 0 afterwards
+counter clear while the core is not ready                 ignored
 ``LIMITS`` write while a pass runs                         applies from the next pass start
 read of ``SCHED`` or a counter while the core is not       returns 0
 ready
+read of ``SCHED`` or a counter in flight at a core reset  returns 0 or the value before the
+                                                          reset (free)
+``DESC`` write in flight at a core reset                  the descriptor is lost, and
+                                                          ``DESC_REFUSED`` may or may not be
+                                                          set (free)
 ``STATUS`` write with 1 in a sticky bit in the cycle it    the bit stays set
 is set again
 ``scd_eco``: ``CTRL`` write that changes ``SCALE`` while  applies from the next pass start
@@ -191,9 +202,11 @@ Resets
 
 Each reset pin is asynchronous and active low. The domain behind it enters
 reset at the second rising edge of its clock after the pin falls, and leaves it
-after the fourth rising edge after the pin rises. The minimum length of each
-reset is four cycles of its own clock. A reset held at least that long clears
-every pipeline and handshake of its domain.
+after the fourth rising edge after the pin rises. The domain's flops take their
+reset values at the third rising edge after the pin falls, and the register
+port holds ``reg_ack`` low and ``reg_rdata`` at zero from the second. The
+minimum length of each reset is four cycles of its own clock. A reset held at
+least that long clears every pipeline and handshake of its domain.
 
 ================  ===========================================================================
 reset             effect of this reset alone

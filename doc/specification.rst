@@ -173,10 +173,11 @@ The scheduler has three states.
 ============  ==================================================================
 state         behaviour
 ============  ==================================================================
-HALT          Every window start is dropped and counted. Descriptors are
-              refused. Entered after a core reset, a framing error, or a window
-              start that found no pass running and the queue empty. A flush
-              empties the queue when HALT is entered.
+HALT          Every window start is dropped and counted. A start bit inside
+              a window (bits 1 to 127) is not a window start, in every state.
+              Descriptors are refused. Entered after a core reset, a framing
+              error, or a window start that found no pass running and the
+              queue empty. A flush empties the queue when HALT is entered.
 WAIT_IDLE     Entered from HALT when firmware writes ``CTRL.ARM``. Window
               starts are still dropped and counted. Descriptors are accepted.
               The scheduler moves to RUN after 256 consecutive cycles in which
@@ -202,7 +203,9 @@ that follows a core reset has arrived.
 Framing errors
 ~~~~~~~~~~~~~~
 
-Each engine checks its own lane in WAIT_IDLE and RUN, cycle by cycle at the
+Each engine follows the window framing of its lane in every state, so a
+window that began before the arm, after the core left reset, is not taken for
+a lost start. It checks its lane in WAIT_IDLE and RUN, cycle by cycle at the
 pins:
 
 * inside a window (bits 1 to 127), ``det_valid`` low or ``det_start`` high is
@@ -223,7 +226,8 @@ window), or to the next window (lost start outside a window).
 A framing error is counted once on the lane that saw it, and each lane counts
 at most one error until the block is re-armed. It discards, on every lane, the
 window to which it belongs and every later window, sends the block to HALT,
-flushes the queue, and marks both contexts as having no valid seeds. Windows
+flushes the queue, ends the running pass (``SCHED.PASS`` reads 0), and marks
+both contexts as having no valid seeds. Windows
 that ended earlier complete normally. A discarded window produces no output
 and writes no seed. The flush reaches every engine within 24 cycles of the
 offending input. A window start within those 24 cycles is discarded, and
