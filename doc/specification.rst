@@ -277,7 +277,10 @@ has ``N`` of at least 2. This is the smallest ``N`` for back-to-back
 interleaved operation. Engine 0 holds the forward seed that arrives from
 engine 5 until its own next window has read the seed word, so that a gap
 between slots never lets the current pass's seed replace the previous pass's
-one.
+one. Windows that ended before a flush still commit and send their seeds, so
+engine 0 discards every forward seed that it holds or receives from the flush
+until its next accepted window. That window comes after the re-arm, ahead of
+any seed of a later pass.
 
 Engine
 ------

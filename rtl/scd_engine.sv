@@ -738,11 +738,37 @@ module scd_engine #(
   logic [127:0] backward_received;
   logic         backward_written;
 
+  // Drop the forward seeds of flushed passes
+  //
+  // Windows that ended before a flush still commit, so engine 5 can send
+  // engine 0 a seed after the flush has passed it, for a slot that never
+  // comes. Engine 0 discards from the flush to its next accepted window,
+  // which follows the re-arm, so no seed of a later pass is lost.
+  logic forward_discard;
+
+  if (FIRST_ENGINE) begin : g_forward_discard
+    logic flushed;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        flushed <= 1'b0;
+      end else if (flush) begin
+        flushed <= 1'b1;
+      end else if (bit_first) begin
+        flushed <= 1'b0;
+      end
+    end
+
+    assign forward_discard = flush || flushed;
+  end else begin : g_forward_keep
+    assign forward_discard = 1'b0;
+  end
+
   scd_seed_receiver u_forward_receiver (
     .clk     (clk),
     .reset   (reset),
     .link_in (fwd_seed_in),
-    .discard (FIRST_ENGINE && flush),
+    .discard (forward_discard),
     .written (forward_written),
     .pending (forward_pending),
     .target  (forward_target),

@@ -44,8 +44,9 @@ module scd_seed_receiver (
 
   // Mark a complete message for the edge store
   //
-  // A discard drops a held message, and also the one arriving at that time,
-  // because its beats cannot be cut short.
+  // A discard drops a held message and every message that meets it, whole,
+  // because its beats cannot be cut short. The drop ends with the last beat
+  // of that message, so the next one is kept once the discard has ended.
   always_ff @(posedge clk) begin
     if (reset) begin
       pending <= 1'b0;
@@ -57,10 +58,10 @@ module scd_seed_receiver (
         pending <= !dropping;
       end
 
-      if (discard && beat != 4'd0) begin
-        dropping <= 1'b1;
-      end else if (beat == 4'd8) begin
+      if (beat == 4'd8) begin
         dropping <= 1'b0;
+      end else if (discard && (link_valid || beat != 4'd0)) begin
+        dropping <= 1'b1;
       end
     end
   end
