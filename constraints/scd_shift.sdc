@@ -20,6 +20,11 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_*]
 
+# Lengthen the SRAM setup and hold times by 10% too, since they come from the
+# same typical view.
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram7_*]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram7_*]
+
 # Hold test mode and shift on, which also opens every clock gate.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
