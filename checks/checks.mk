@@ -138,7 +138,7 @@ check-census-final:
 
 # Judge the routed layout before fill, because the final stage removes the
 # pin-room blockages so that the filler can tie every n-well.
-CHECK_ROUTED_DEF ?= build/flow/5_2_route.def
+CHECK_ROUTED_DEF ?= build/flow/5_3_eco.def
 
 check-floorplan-final:
 	@test -f $(CHECK_ROUTED_DEF) || { echo "FAIL: no layout $(CHECK_ROUTED_DEF)"; exit 1; }

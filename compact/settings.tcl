@@ -28,7 +28,7 @@ set pin_order_file compact/base_pin_order.tcl
 #
 # The SRAM inputs and the input ports are padded below 23 ps, and the other
 # ends below 16 ps (fast/global_route.patch); the timing ECO pads to 17 ps
-# (fast/eco_hold.patch).
+# (flow/eco.tcl).
 set hold_margin_route 23
 
 # Lane pins over the channels, clear of the output buffer at the south edge

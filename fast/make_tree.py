@@ -18,11 +18,11 @@ FAST_PERIOD_NS = 0.769
 LEVELS = {
     "fast": {"settings": "fast/settings.tcl", "patches": "fast/*.patch", "fast_clock": True},
     "compact": {"settings": "compact/settings.tcl",
-                "patches": ["fast/place_spares.patch", "fast/global_route.patch", "fast/eco_hold.patch",
+                "patches": ["fast/place_spares.patch", "fast/global_route.patch",
                             "compact/*.patch"],
                 "fast_clock": False},
     "rf": {"settings": "rf/settings.tcl",
-           "patches": ["fast/place_spares.patch", "fast/global_route.patch", "fast/eco_hold.patch",
+           "patches": ["fast/place_spares.patch", "fast/global_route.patch",
                        "compact/*.patch", "rf/*.patch"],
            "fast_clock": False, "constraints": "rf/memory_derate.sdc"},
 }

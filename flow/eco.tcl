@@ -42,7 +42,17 @@ foreach inst [$block getInsts] {
 }
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+
+# Pad hold to 17 ps with the delay cells allowed
+#
+# Sign-off's extraction reads an end up to 7 ps worse than the layout tool's
+# on the routed database (fast_05, an input port), mostly where launch and
+# capture hang on different clock taps. The margin is sign-off's 10 ps and
+# those 7 ps.
+unset_dont_use [get_lib_cells $hold_delay_cells]
+set hold_repair_margin 17
+source tools/repair_hold_missed.tcl
+set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 foreach inst $frozen {
     if {![catch {$inst getName}]} {

@@ -18,7 +18,7 @@ CTS_DEF := $(FLOW_DIR)/4_cts.def
 GROUTE_DEF := $(FLOW_DIR)/5_1_groute.def
 ROUTED_DEF := $(FLOW_DIR)/5_2_route.def
 ECO_DEF := $(FLOW_DIR)/5_3_eco.def
-ROUTED_STAGE ?= 5_2_route
+ROUTED_STAGE ?= 5_3_eco
 export ROUTED_STAGE
 FINAL_DEF := $(FLOW_DIR)/final/scd.def
 FINAL_GDS := $(FLOW_DIR)/final/scd.gds
@@ -75,7 +75,7 @@ $(KEY_DIR)/route.key: $(GROUTE_DEF) FORCE
 	$(call content_key,$@,$(GROUTE_DEF) $(LAYOUT_COMMON) flow/detailed_route.tcl tools/wiring_faults.tcl)
 
 $(KEY_DIR)/eco.key: $(ROUTED_DEF) FORCE
-	$(call content_key,$@,$(ROUTED_DEF) $(LAYOUT_COMMON) flow/eco.tcl)
+	$(call content_key,$@,$(ROUTED_DEF) $(LAYOUT_COMMON) flow/eco.tcl tools/repair_hold_missed.tcl)
 
 $(KEY_DIR)/final.key: $(FLOW_DIR)/$(ROUTED_STAGE).def FORCE
 	$(call content_key,$@,$(FLOW_DIR)/$(ROUTED_STAGE).def $(LAYOUT_COMMON) flow/final.tcl flow/stream_gds.py)
