@@ -45,9 +45,12 @@ fast-spare-census-fails: fast-final
 	$(call bad_copy,tests/cases/spare_output_connected.sed,$(FAST_FINAL_DEF),$(FAST_DIR)/spare_census_fails/scd.def)
 	$(call must_fail,$(FAST_DIR)/spare_census_fails/check.log,FAIL: spare_e2_n1_inv: output Y drives,python3 scripts/spare_census.py $(FAST_DIR)/spare_census_fails/scd.def)
 
-# Write the pin commands again from the base's final layout
+# Write the pin file again from the base's final layout
+#
+# The base places its pins from this file, so the result is the same file
+# unless a pin was moved in the layout.
 fast-pins: $(FINAL_DEF)
-	python3 fast/base_pins.py $(FINAL_DEF) > fast/base_pins.tcl
+	python3 fast/base_pins.py $(FINAL_DEF) > flow/pins.tcl
 
 # Pictures of the speed grade's and the metal-only ECO's final layouts for runs/
 fast-pictures: fast-final

@@ -175,68 +175,48 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distan
 
 # Pins
 #
-# A level that keeps the base's pin order gives the order file in its
-# settings. The file places the west-edge pins where the base has them, with
-# the same die height, and lists each lane's pins in the base's order.
-if {[info exists pin_order_file]} {
+# The base and the speed grade take every pin from the pin file, which holds
+# the places that the base's pins have had in every release, so that a new
+# netlist moves none. A level that keeps the base's pin order in another
+# outline gives the order file in its settings instead. That file places the
+# west-edge pins where the base has them, with the same die height, and lists
+# each lane's pins in the base's order.
+if {![info exists pin_order_file]} {
+    source flow/pins.tcl
+} else {
     source $pin_order_file
-}
-set clock_y [expr {$die_height / 2}]
-place_pin -pin_name clk_core -layer $pin_layer_horizontal -location [list 0 $clock_y] -force_to_die_boundary
-place_pin -pin_name clk_reg -layer $pin_layer_horizontal -location [list 0 [expr {$clock_y - 8}]] -force_to_die_boundary
-for {set engine 0} {$engine < $engines} {incr engine} {
-    set left [expr {[slot_left $engine] + $slot_back_gap / 2 + 33.25 + 2}]
-    set right [expr {[slot_left $engine] + $slot_width - $slot_back_gap / 2 - 16.72 - 2}]
-    set north {}
-    set south {}
-    for {set bit [expr {6 * $engine}]} {$bit < 6 * $engine + 6} {incr bit} {
-        lappend north "det_llr\[$bit\]" "det_ext\[$bit\]"
-        lappend south "ldpc_apri\[$bit\]" "ldpc_ext\[$bit\]"
-    }
-    lappend north "det_valid\[$engine\]" "det_start\[$engine\]" "det_ext_valid\[$engine\]"
-    lappend south "ldpc_valid\[$engine\]" "ldpc_start\[$engine\]" "ldpc_ext_valid\[$engine\]"
-    if {[info exists base_lane_order]} {
+    set clock_y [expr {$die_height / 2}]
+    place_pin -pin_name clk_core -layer $pin_layer_horizontal -location [list 0 $clock_y] -force_to_die_boundary
+    place_pin -pin_name clk_reg -layer $pin_layer_horizontal -location [list 0 [expr {$clock_y - 8}]] -force_to_die_boundary
+    for {set engine 0} {$engine < $engines} {incr engine} {
         set north [dict get $base_lane_order [list north $engine]]
         set south [dict get $base_lane_order [list south $engine]]
-        set order {-group -order}
-    } else {
-        set order {}
-    }
-    if {$slot_arrangement eq "bands"} {
-        # Each lane's pins stand over its strips: the north pins between the
-        # edge store and the input buffer, the south pins between the bank's
-        # high half and the output buffer.
-        set slot_macro [lmap role {u_edge_store u_input_buffer u_forward_bank.u_high u_output_buffer} {
-            [$block findInst "g_engine\[$engine\].u_engine.$role.u_macro"] getBBox }]
-        lassign [lmap box $slot_macro { list [expr {[$box xMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] }] \
-            edge_store input_buffer bank_high output_buffer
-        set_io_pin_constraint -pin_names $north \
-            -region top:[expr {[lindex $edge_store 1] + 2}]-[expr {[lindex $input_buffer 0] - 2}] {*}$order
-        set_io_pin_constraint -pin_names $south \
-            -region bottom:[expr {[lindex $bank_high 1] + 2}]-[expr {[lindex $output_buffer 0] - 2}] {*}$order
-        continue
-    }
-    set_io_pin_constraint -pin_names $north -region top:$left-$right {*}$order
-    if {$slot_arrangement eq "stepped"} {
+        if {$slot_arrangement eq "bands"} {
+            # Each lane's pins stand over its strips: the north pins between the
+            # edge store and the input buffer, the south pins between the bank's
+            # high half and the output buffer.
+            set slot_macro [lmap role {u_edge_store u_input_buffer u_forward_bank.u_high u_output_buffer} {
+                [$block findInst "g_engine\[$engine\].u_engine.$role.u_macro"] getBBox }]
+            lassign [lmap box $slot_macro { list [expr {[$box xMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] }] \
+                edge_store input_buffer bank_high output_buffer
+            set_io_pin_constraint -pin_names $north \
+                -region top:[expr {[lindex $edge_store 1] + 2}]-[expr {[lindex $input_buffer 0] - 2}] -group -order
+            set_io_pin_constraint -pin_names $south \
+                -region bottom:[expr {[lindex $bank_high 1] + 2}]-[expr {[lindex $output_buffer 0] - 2}] -group -order
+            continue
+        }
+
         # The output buffer stands at the south edge, so the lane's south pins
         # go over the strip east of it, clear of its pin room.
+        set right [expr {[slot_left $engine] + $slot_width - $slot_back_gap / 2 - 16.72 - 2}]
+        set left [expr {[slot_left $engine] + $slot_back_gap / 2 + 33.25 + 2}]
+        set_io_pin_constraint -pin_names $north -region top:$left-$right -group -order
         set buffer [$block findInst "g_engine\[$engine\].u_engine.u_output_buffer.u_macro"]
         set buffer_east [expr {[[$buffer getBBox] xMax] / 1000.0 + $tap_macro_halo + 0.54 + $macro_pin_room}]
-        set_io_pin_constraint -pin_names $south -region bottom:$buffer_east-$right {*}$order
-    } else {
-        set_io_pin_constraint -pin_names $south -region bottom:$left-$right
+        set_io_pin_constraint -pin_names $south -region bottom:$buffer_east-$right -group -order
     }
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 }
-if {![info exists base_lane_order]} {
-    set west {}
-    foreach port [$block getBTerms] {
-        if {[regexp {^(reg_|rst_|scan_)} [$port getName]]} {
-            lappend west [$port getName]
-        }
-    }
-    set_io_pin_constraint -pin_names $west -region left:*
-}
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # Scan flops
 source flow/scan_swap.tcl

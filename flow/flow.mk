@@ -57,7 +57,7 @@ $(KEY_DIR)/synth.key: FORCE
 endif
 
 $(KEY_DIR)/floorplan.key: $(SYNTH_NETLIST) FORCE
-	$(call content_key,$@,$(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl)
+	$(call content_key,$@,$(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl)
 
 $(KEY_DIR)/grid.key: $(FLOORPLAN_DEF) FORCE
 	$(call content_key,$@,$(FLOORPLAN_DEF) $(FLOW_COMMON) flow/power_grid.tcl)
