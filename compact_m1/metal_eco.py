@@ -24,6 +24,7 @@ SPARE_MASTERS = {
 SCAN_ENABLE = "scan_en"
 REACH_UM = 100.0
 SCAN_HOLD_UM = 20.0
+GROUP_UM = 5.0
 ENGINE_DELAY_PS = 250
 
 
@@ -116,6 +117,7 @@ class Region:
         self.cells = []
         self.inputs = {}
         self.outputs = {}
+        self.reused = {}
 
     def port(self, table, net, prefix):
         if net not in table:
@@ -455,6 +457,28 @@ def main():
                 through[net] = (source, source_master.startswith("INV"))
     print(f"metal eco: {len(through)} inputs taken from ahead of their inverter or buffer")
 
+    # Drop a mapped inverter that only turns an input taken from ahead of a
+    # layout inverter back, and let its loads take that inverter's output,
+    # since the layout already makes the signal and the slots run out of
+    # spare inverters
+    inverted_by = defaultdict(list)
+    for net, (source, inverted) in sorted(through.items()):
+        if inverted:
+            inverted_by[source].append(net)
+
+    def reuse_inverters(region, cells):
+        sources = {port: net for net, port in region.inputs.items()}
+        outputs = set(region.outputs.values())
+        region.reused = {}
+        kept = []
+        for name, kind, pins in cells:
+            source = sources.get(pins.get("A"))
+            if kind == "inv" and inverted_by.get(source) and pins["Y"] not in outputs:
+                region.reused[pins["Y"]] = inverted_by[source][0]
+                continue
+            kept.append((name, kind, pins))
+        return kept
+
     # Map each region onto the spare kinds, barring a kind that runs short
     liberty = work / "spare_cells.lib"
     spare_liberty(args.liberty, liberty)
@@ -466,6 +490,7 @@ def main():
         region.write(patch, library, driven, through, work / f"region_{name}.v")
         path = map_region(region, work, liberty, delay=ENGINE_DELAY_PS if name.startswith("e") else None)
         netlist, cells = read_mapped(path, library)
+        cells = reuse_inverters(region, cells)
         cells, swaps = stand_ins(cells, lambda kind: spares.count(name, kind))
         need = Counter(kind for _, kind, _ in cells)
         short = {kind for kind, count in need.items() if count > spares.count(name, kind)}
@@ -481,6 +506,7 @@ def main():
             spare_liberty(args.liberty, weighted, weights)
             path = map_region(region, work, weighted, area=True)
             netlist, cells = read_mapped(path, library)
+            cells = reuse_inverters(region, cells)
             cells, swaps = stand_ins(cells, lambda kind: spares.count(name, kind))
             need = Counter(kind for _, kind, _ in cells)
             short = {kind for kind, count in need.items() if count > spares.count(name, kind)}
@@ -603,7 +629,9 @@ def main():
             if source != port and source in ports:
                 fail(f"region {region_name} passes {ports[source]} straight to {ports[port]}")
 
-        def outer(net, region_name=region_name, ports=ports):
+        def outer(net, region_name=region_name, ports=ports, reused=region.reused):
+            if net in reused:
+                return reused[net]
             if net in ports:
                 return ports[net]
             if net == "tie":
@@ -619,6 +647,13 @@ def main():
         if driver:
             return place_of(driver[0])
         return None
+
+    # Take a register's signal from a copy ahead of its hold buffers where
+    # there is one, since a hold buffer is a weak, slow cell that stands
+    # there only for its delay
+    def behind_hold(net):
+        driver = final.driver.get(net)
+        return bool(driver) and final.cells[driver[0]].startswith("HB")
 
     sink_places = defaultdict(list)
     for inst, _, net in patch.rewire:
@@ -682,7 +717,8 @@ def main():
                     net = max(copies.of(net), key=lambda item: (copies.depth[item], item))
                 elif pin != "Y" and net in final.driver:
                     net = min(copies.of(net), key=lambda item: (
-                        distance(place_of(final.driver[item][0]), place_of(spare)) if item in final.driver else 1e9, item))
+                        behind_hold(item), distance(place_of(final.driver[item][0]), place_of(spare))
+                        if item in final.driver else 1e9, item))
                 spare_pins.append((spare, pin, net))
             used.append((spare, kind, region_name, "logic", "-", "-", "-"))
     for inst, pin, net in patch.rewire:
@@ -694,17 +730,35 @@ def main():
         source, before = scan_notes[name]
         used.append((spare, "flop", region_of(name), name, leaf, root, before))
 
-    # Drive the far loads of every net whose new wiring spans more than the
-    # reach through a spare buffer of the load's slot, halfway, and give a
-    # buffer for hold to a scan input whose source stands beside its flop and
-    # to the data of a register that another clock's register feeds
+    # Drive the far loads of every net whose wiring spans more than the reach
+    # through a spare buffer, and give a buffer for hold to a scan input whose
+    # source stands beside its flop and to the data of a register that
+    # another clock's register feeds
     repeaters = 0
+    buffer_kinds = (("buf", ("A", None)), ("and2", ("A", "B")), ("or2", ("A", "B")))
 
     def stand_in_buffer(region_name, point):
-        for kind, pins in (("buf", ("A", None)), ("and2", ("A", "B")), ("or2", ("A", "B"))):
+        for kind, pins in buffer_kinds:
             if spares.count(region_name, kind):
                 return spares.take(region_name, kind, point), kind, pins
         fail(f"no spare buffer or stand-in is left in region {region_name}")
+
+    # Take the free buffer nearest a point whatever its slot, a stand-in
+    # only where it stands a group (about 5 um) nearer
+    def nearest_buffer(point):
+        best = None
+        for rank, (kind, pins) in enumerate(buffer_kinds):
+            for (region_name, free_kind), names in spares.free.items():
+                if free_kind != kind or not names:
+                    continue
+                name = min(names, key=lambda item: (distance(place_of(item), point), item))
+                key = (round(distance(place_of(name), point) / GROUP_UM), rank, distance(place_of(name), point), name)
+                if best is None or key < best[0]:
+                    best = (key, region_name, kind, pins)
+        if best is None:
+            fail("no spare buffer or stand-in is left")
+        _, region_name, kind, pins = best
+        return spares.take(region_name, kind, point), kind, pins
 
     def load_place(inst):
         return place_of(inst)
@@ -741,8 +795,16 @@ def main():
                 crossing.add(spare)
     print(f"metal eco: {len(crossing)} new registers take data from another clock")
 
+    # An existing driver already drives its old net, so the half-perimeter
+    # of that net counts towards its reach
     groups = defaultdict(list)
     spans = Counter()
+    for rows in (spare_pins, rewire):
+        for inst, pin, net in rows:
+            if net in final.driver and net not in spans:
+                points = [place_of(final.driver[net][0])] + [place_of(name) for name, _ in final.loads.get(net, [])]
+                spans[net] = (max(x for x, _ in points) - min(x for x, _ in points)
+                              + max(y for _, y in points) - min(y for _, y in points))
     for rows in (spare_pins, rewire):
         for inst, pin, net in rows:
             if pin not in ("Y", "QN", "CLK", "SE") and driver_place(net) is not None:
@@ -758,13 +820,22 @@ def main():
             short_scan = (pin == "SI" and is_spare and length < SCAN_HOLD_UM) or (pin == "D" and inst in crossing)
             if (spans[net] > REACH_UM and length > REACH_UM / 2) or short_scan:
                 region_name = spare_region(inst) if inst.startswith("spare_") else region_of(inst)
+                if net in final.driver and not short_scan:
+                    region_name = "driver"
                 groups[(net, region_name, short_scan)].append((rows, index))
     wanted = Counter(region_name for _, region_name, _ in groups)
     print("metal eco: buffers wanted by slot " + ", ".join(f"{name} {count}" for name, count in sorted(wanted.items())))
     for (net, region_name, short_scan), loads in sorted(groups.items(), key=lambda item: item[0][:2]):
         points = [load_place(rows[index][0]) for rows, index in loads]
-        target = middle([driver_place(net), middle(points)]) if not short_scan else middle(points)
-        buffer, kind, pins = stand_in_buffer(region_name, target)
+
+        # Put the buffer of an existing driver beside it, from whichever slot,
+        # since a buffer at the loads leaves the driver the whole wire
+        if region_name == "driver":
+            buffer, kind, pins = nearest_buffer(driver_place(net))
+            region_name = spare_region(buffer)
+        else:
+            target = middle([driver_place(net), middle(points)]) if not short_scan else middle(points)
+            buffer, kind, pins = stand_in_buffer(region_name, target)
         repeaters += 1
         out = f"cm1_repeat_{repeaters}"
         new_nets.add(out)
