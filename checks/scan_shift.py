@@ -22,6 +22,7 @@ INVERTER = re.compile(r"^(INV|CKINV)")
 PLAIN_FLOP = re.compile(r"^DFF")
 SCAN_MUX = re.compile(r"^AO22")
 OUTPUT_GATE = re.compile(r"^AND2")
+JOINED_GATE = re.compile(r"^(AND2|OR2)")
 SEARCH_DEPTH = 16
 SPARE = re.compile(r"^spare_")
 TIE_NET = re.compile(r"^spare_(e\d|s)_n\d+_tie_low")
@@ -59,6 +60,9 @@ def next_element(netlist, net, chain):
                 elif SCAN_MUX.match(cell) and pin == "B1" and name.endswith("_scan_mux"):
                     following.append((netlist.pins[name].get("Y"), inversions, True))
                 elif OUTPUT_GATE.match(cell) and pin == "A" and name.startswith("scan_out_gate_"):
+                    following.append((netlist.pins[name].get("Y"), inversions, muxed))
+                elif JOINED_GATE.match(cell) and pin == "A" and netlist.pins[name].get("B") == current:
+                    # A spare AND2 or OR2 with joined inputs stands in for a buffer
                     following.append((netlist.pins[name].get("Y"), inversions, muxed))
         frontier = [item for item in following if item[0]]
         if not frontier:

@@ -34,7 +34,7 @@ cm1-spare-census-fails: $(CM1_FINAL_DEF)
 	$(call bad_copy,tests/cases/cm1_check_gated_leaf.sed,$(CM1_FINAL_DEF),$(CM1_CHECK_DIR)/census_gated_leaf/scd.def)
 	$(call must_fail,$(CM1_CHECK_DIR)/census_gated_leaf/check.log,FAIL: spare_e0_n4_flop .* behind the clock gate,$(CM1_CENSUS) $(CM1_CHECK_DIR)/census_gated_leaf/scd.def)
 	$(call bad_copy,tests/cases/cm1_check_tied_clock.sed,$(CM1_FINAL_DEF),$(CM1_CHECK_DIR)/census_tied_clock/scd.def)
-	$(call must_fail,$(CM1_CHECK_DIR)/census_tied_clock/check.log,FAIL: spare_e0_n7_flop .* clock still on the tie net,$(CM1_CENSUS) $(CM1_CHECK_DIR)/census_tied_clock/scd.def)
+	$(call must_fail,$(CM1_CHECK_DIR)/census_tied_clock/check.log,FAIL: spare_e0_n5_flop .* clock still on the tie net,$(CM1_CENSUS) $(CM1_CHECK_DIR)/census_tied_clock/scd.def)
 
 # Chain lengths against the stitch report and the planned insertions, and a
 # shift through every chain
@@ -59,7 +59,7 @@ cm1-check-flow-fails: cm1-check-flow
 	$(call bad_copy,tests/cases/cm1_check_off_chain.sed,$(CM1_FINAL_NETLIST),$(CM1_CHECK_DIR)/flow_off_chain/scd.v)
 	$(call must_fail,$(CM1_CHECK_DIR)/flow_off_chain/check.log,spare_s_n3_flop drives no scan input,$(call CM1_FLOW_CHECK,$(CM1_CHECK_DIR)/flow_off_chain/scd.v))
 	$(call bad_copy,tests/cases/cm1_check_tied_clock_netlist.sed,$(CM1_FINAL_NETLIST),$(CM1_CHECK_DIR)/flow_tied_clock/scd.v)
-	$(call must_fail,$(CM1_CHECK_DIR)/flow_tied_clock/check.log,spare_e0_n7_flop has its clock on spare_e0_n7_tie_low,$(call CM1_FLOW_CHECK,$(CM1_CHECK_DIR)/flow_tied_clock/scd.v))
+	$(call must_fail,$(CM1_CHECK_DIR)/flow_tied_clock/check.log,spare_e0_n5_flop has its clock on spare_e0_n5_tie_low,$(call CM1_FLOW_CHECK,$(CM1_CHECK_DIR)/flow_tied_clock/scd.v))
 
 # Reserve left at the second a-priori register, the level's figure
 cm1-eco-slack: $(CM1_FINAL_DEF)

@@ -330,18 +330,20 @@ variant.
 
 All passed on ``cm1_06``.
 
-Several of these bad inputs name particular spares of ``cm1_06``'s mapping,
-because each moves or cuts one used spare: ``spare_e0_n4_flop`` (engine 0's
-``stage_scale[3]``) in ``cm1_check_gated_leaf.sed`` and
-``cm1_gated_leaf_netlist.sed``, ``spare_e0_n7_flop`` in
-``cm1_check_tied_clock.sed`` and ``cm1_check_tied_clock_netlist.sed``,
-``spare_s_n3_flop`` (``request_payload[9]``) in ``cm1_check_off_chain.sed``
-and ``cm1_crossing_spare_missing.sed``, and ``spare_e0_n1_flop`` in
+Several of these bad inputs name particular spares of the mapping, because
+each moves or cuts one used spare: ``spare_e0_n4_flop`` (engine 0's
+``payload_scale``) in ``cm1_check_gated_leaf.sed`` and
+``cm1_gated_leaf_netlist.sed``, ``spare_e0_n5_flop`` (engine 0's pass-state
+``scale``) in ``cm1_check_tied_clock.sed`` and
+``cm1_check_tied_clock_netlist.sed``, ``spare_s_n3_flop``
+(``request_payload[9]``) in ``cm1_check_off_chain.sed`` and
+``cm1_crossing_spare_missing.sed``, and ``spare_e0_n1_flop`` in
 ``cm1_flop_not_excepted.sed``. The gated-leaf cases also name the leaf net
-``clknet_leaf_13__017147_``. A later remapping of the change moves these
-names, and the cases must then be updated with it. Until they are, the
-targets fail loudly, because ``bad_copy`` stops on a case that changes
-nothing.
+``clknet_leaf_13__017148_`` behind engine 0's datapath clock gate, and the
+off-chain case the derivative's scan net ``_012874_``. A later remapping of
+the change or a new layout of the derivative moves these names, and the cases
+must then be updated with it. Until they are, the targets fail loudly,
+because ``bad_copy`` stops on a case that changes nothing.
 
 Register-file derivative
 ------------------------

@@ -17,7 +17,7 @@ gds = "build/compact_m1/flow/final/scd.gds"
 [frozen]
 start = "build/compact/tree/build/flow/final/scd.def"
 keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_e0_n10_flop", "spare_e0_n1_flop", "spare_e0_n3_flop", "spare_e0_n4_flop", "spare_e0_n5_flop", "spare_e0_n6_flop", "spare_e0_n7_flop", "spare_e0_n9_flop", "spare_e1_n1_flop", "spare_e1_n2_flop", "spare_e1_n3_flop", "spare_e1_n4_flop", "spare_e1_n6_flop", "spare_e1_n7_flop", "spare_e1_n9_flop", "spare_e2_n10_flop", "spare_e2_n1_flop", "spare_e2_n3_flop", "spare_e2_n4_flop", "spare_e2_n6_flop", "spare_e2_n7_flop", "spare_e3_n1_flop", "spare_e3_n3_flop", "spare_e3_n6_flop", "spare_e3_n7_flop", "spare_e3_n8_flop", "spare_e4_n2_flop", "spare_e4_n3_flop", "spare_e4_n6_flop", "spare_e4_n7_flop", "spare_e5_n2_flop", "spare_e5_n3_flop", "spare_e5_n6_flop", "spare_s_n2_flop", "spare_s_n3_flop", "spare_s_n4_flop", "spare_s_n6_flop"]
+except = ["spare_e0_n10_flop", "spare_e0_n1_flop", "spare_e0_n3_flop", "spare_e0_n4_flop", "spare_e0_n5_flop", "spare_e0_n6_flop", "spare_e0_n8_flop", "spare_e0_n9_flop", "spare_e1_n10_flop", "spare_e1_n1_flop", "spare_e1_n2_flop", "spare_e1_n3_flop", "spare_e1_n4_flop", "spare_e1_n6_flop", "spare_e1_n9_flop", "spare_e2_n1_flop", "spare_e2_n3_flop", "spare_e2_n5_flop", "spare_e2_n7_flop", "spare_e2_n8_flop", "spare_e2_n9_flop", "spare_e3_n10_flop", "spare_e3_n1_flop", "spare_e3_n3_flop", "spare_e3_n6_flop", "spare_e3_n7_flop", "spare_e4_n1_flop", "spare_e4_n3_flop", "spare_e4_n4_flop", "spare_e4_n5_flop", "spare_e5_n2_flop", "spare_e5_n3_flop", "spare_e5_n6_flop", "spare_s_n3_flop", "spare_s_n4_flop", "spare_s_n5_flop", "spare_s_n6_flop"]
 reason = "spare flops that the metal-only change made registers; each joins an existing leaf behind the clock gate of the register that it implements"
 
 # The level's own bound: no cell added or moved
