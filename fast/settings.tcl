@@ -11,3 +11,10 @@
 # under the 10 ps margin. The SRAM inputs and the input ports are padded
 # below 23 ps, and the other ends below 16 ps (fast/global_route.patch).
 set hold_margin_route 23
+
+# Register port's spare groups in the west end
+#
+# Laid out from the mended netlist, the register port's cells spread east of
+# the west end, and four of the register port's groups stood in engine 0's
+# slot at their median, where the spare census does not count them.
+set spare_register_port_in_west_end 1
