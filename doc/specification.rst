@@ -1154,53 +1154,83 @@ carries the same function. In the register port the change enters at one
 point, the serve condition that a ``CTRL`` write of a new enable now holds
 back. Its loads are moved to the new condition in place of copying the cones
 of the 20 registers behind it, which would need more and-or cells than the
-west end holds. The logic is then mapped, slot by slot, onto the spare kinds
-alone. Where a slot runs short of inverters, a NAND2 with joined inputs
-stands in.
+west end holds. Each copied cell belongs to the slot of the pins that it
+feeds. A cell that feeds two engines is built in the lower-numbered engine's
+slot. Five cells do, the inverters behind ``command_pass[9]`` that pass
+command bit 9 from one engine to the next.
+
+An input of a slot's logic is taken from ahead of the inverter or buffer that
+drives it, so that the mapping absorbs the inversion and no small cell of the
+layout gains loads. The logic is then mapped, slot by slot, onto the spare
+kinds alone, with a delay target of 250 ps in the engines. A mapped inverter
+that only turns such an input back is dropped, and its loads take the output
+of the layout's own inverter, which already carries the signal. Where a slot
+still runs short of a kind, a NAND2 or NOR2 with joined inputs stands in for
+an inverter, an AND2 or OR2 with joined inputs for a buffer, and an AO22 with
+one pair tied for an AND2. A slot that is still short is mapped again for
+area, with the area of the short kinds tripled at each try, and the mapping
+stops with the shortfall after eight tries.
 
 The count below is the mapping's, made before any wiring (``make cm1-plan``,
-on the derivative's final layout). Each slot's need is met by its own groups,
-with no group of another slot.
+on the derivative's final layout). No stand-in is needed, and engine 0 uses
+exactly its 10 inverters.
 
 ====  ===  ===  =====  ====  ====  ===  ====  =====  =====  =====  ====  ====  =====
 slot  inv  buf  nand2  nor2  and2  or2  xor2  xnor2  aoi21  oai21  ao22  flop  total
 ====  ===  ===  =====  ====  ====  ===  ====  =====  =====  =====  ====  ====  =====
-e0    10   0    11     4     9     2    0     4      4      3      6     8     61
-e1    10   0    7      3     7     6    0     3      7      5      5     7     60
-e2    10   0    6      3     8     6    0     3      8      5      5     6     60
-e3    8    0    6      3     7     4    0     4      7      5      4     5     53
-e4    8    0    4      5     10    4    0     4      4      3      6     4     52
-e5    9    0    4      6     7     3    0     4      7      6      4     3     53
-west  10   0    8      6     6     4    0     0      4      10     2     4     54
+e0    10   0    5      2     8     7    0     4      8      5      4     8     61
+e1    8    0    6      2     8     4    0     4      7      5      4     7     55
+e2    8    0    6      2     8     6    0     3      8      6      5     6     58
+e3    6    0    5      2     9     6    0     3      8      4      5     5     53
+e4    4    0    2      6     8     5    0     4      7      5      4     4     49
+e5    6    0    4      4     9     3    0     4      7      6      4     3     50
+west  11   0    6      5     8     4    0     0      5      10     2     4     55
 ====  ===  ===  =====  ====  ====  ===  ====  =====  =====  =====  ====  ====  =====
 
 A slot holds 10 of each kind (20 of NAND2, NOR2, XOR2 and XNOR2) and the
-west end 12 (24). Engines 0 and 1 use 5 and 1 NAND2 as inverters. The 37 new
-registers are engine 0's 8 (``command_pass[9]``, four ``stage_scale``
-stages, ``payload_scale``, ``pending_scale`` and ``scale``), 7, 6 and 5 in
-engines 1 to 3 (one stage fewer each), 4 in engine 4 (no stage) and 3 in
-engine 5 (no ``command_pass[9]``, whose command bit leaves the chain there),
-and the west end's 4 (``u_regport.scale``, ``u_regport.request_payload[9]``,
-``u_scheduler.held_payload[9]`` and ``u_scheduler.command[9]``). Each takes a
-spare flop of its own slot.
+west end 12 (24). Each slot's logic and new registers are met by its own
+groups. The repeaters below are not, because an existing driver takes the
+free buffer nearest to it from any slot. The 37 new registers are engine 0's
+8 (``command_pass[9]``, four ``stage_scale`` stages, ``payload_scale``,
+``pending_scale`` and ``scale``), 7, 6 and 5 in engines 1 to 3 (one stage
+fewer each), 4 in engine 4 (no stage) and 3 in engine 5 (no
+``command_pass[9]``, whose command bit leaves the chain there), and the west
+end's 4 (``u_regport.scale``, ``u_regport.request_payload[9]``,
+``u_scheduler.held_payload[9]`` and ``u_scheduler.command[9]``). Each takes
+the spare flop of its own slot nearest to the register beside which it joins
+the clock and the chain.
 
-Each spare is taken nearest to its inputs, in order from the inputs, and a
-cell that drives a changed pin nearest to its inputs and loads together. An
-input net is taken from ahead of the inverter or buffer that drives it, so
-that the mapping absorbs the inversion, and from the nearest copy of its
-signal behind buffers and inverter pairs. An input fed from an input port
-takes its copy behind the base's hold buffers. Existing drivers still gain
-loads (``pass_running`` gains one 130 um away), so the stage times the whole
+Each logic spare is taken nearest to its inputs, in order from the inputs,
+and a cell that drives a changed pin nearest to its inputs and loads
+together. An input fed from an input port takes its copy behind the base's
+hold buffers. Any other input takes the nearest copy of its signal behind
+buffers and inverter pairs, and a copy that a hold buffer drives only where
+every copy is behind one, because a hold buffer is a weak, slow cell that
+stands there for its delay alone. Existing drivers still gain loads (engine
+5's ``pass_running`` gains one 88 um away), so the stage times the whole
 design and refuses a path under 0 ps of setup or 10 ps of hold, or any slew
 or load limit missed.
 
-After the mapping, the far loads of every net whose new wiring spans more than
-100 um are driven through a spare buffer of the load's slot, halfway. A scan
-input whose source stands within 20 um of its flop, and the data of a
-register that another clock's register feeds (``u_scheduler.held_payload[9]``
-from ``u_regport.request_payload[9]``), get a spare buffer too, for hold at
-FF. These take 49 more spares, 48 buffers and one OR2 with joined inputs, so
-442 spares are used in all (1,224 are placed).
+After the mapping, a net drives its loads farther than 50 um away through a
+spare buffer where its new wiring, summed from the driver to each new load,
+comes to more than 100 um. For an existing driver the sum also counts the
+half-perimeter of its old net. Such a driver gets one buffer beside it, the
+free one nearest to it in any slot, and an AND2 or OR2 with joined inputs
+stands in only where it stands a group (about 5 um) nearer than a free BUF. A
+buffer at the loads would leave the driver the whole wire, and some
+lane-control registers stand west of their own slot's groups. A net that a
+spare drives gets, for its far loads in each slot, a buffer of that slot's
+groups halfway between the driver and those loads. A scan input whose source
+stands within 20 um of its flop, and the data of a register that another
+clock's register feeds (``u_scheduler.held_payload[9]`` from
+``u_regport.request_payload[9]``), get a spare buffer of the load's slot at
+the load, for hold at FF.
+
+The change then uses 442 spares of the 1,224 placed: 344 logic spares, 37
+flops, 37 repeaters (26 BUF, and 2 AND2 and 9 OR2 with joined inputs) and 24
+BUF for hold. 14 of the repeaters stand beside existing drivers, 1.6 to 43 um
+from them. Seven of these come from a neighbouring slot's groups, 4 from
+engine 1's for engine 2's lane control and 3 from engine 4's for engine 5's.
 
 Clock leaves and scan chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1216,30 +1246,37 @@ HALT, so no new register hangs behind an engine's datapath gate.
 Each new flop joins the scan chain just ahead of a register of its own
 module on the same clock root, the one that adds the least scan wiring, by
 moving that register's scan input to the new flop's output. Its scan enable
-is the nearest copy of that register's. The chains grow to 1,141 to 1,153
-flops, 1.0% apart.
+is the nearest copy of that register's. A scan input can reach its source
+through a repeater, which may be an AND2 or OR2 with joined inputs, and the
+scan check follows such a cell as a buffer. The chains grow to 1,141 to
+1,154 flops, 1.1% apart.
 
 Timing of the changed paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The changed paths end at the second a-priori registers, the new flops and
-the moved pins. The limiting ones are the select paths: the core reset and
-the pass start (``begin_pass``, from ``pass_running``) reach ``scale_next``
-through existing logic, and then five or six spare levels to the mux. The
-port register's path through the scaler has 188 ps or more to spare. The
-reserve left at the second a-priori register, the level's ECO-point figure
-in place of the derivative's 300 ps goal, is per engine:
+the moved pins. The limiting ones are the select paths: the core reset, the
+pass start (``begin_pass``, from the lane's window-start register
+``det_start_in``) and the pass state reach ``scale_next`` through existing
+logic, and then the mux through five to seven spare cells on the worst paths,
+repeaters included. The worst runs from engine 2's ``det_start_in`` through
+the existing logic of ``begin_pass``, a repeater from engine 1's groups
+beside its last driver (an OR2 with joined inputs) and five spare levels of
+engine 2 to ``apri_second[0]``. The port register's path through the scaler
+keeps 54.1 ps or more and limits engine 4 alone. The reserve left at the
+second a-priori register, the level's ECO-point figure in place of the
+derivative's 300 ps goal, is per engine:
 
-======  ==================  ==============================
+======  ==================  ==============================================
 engine  reserve left (ps)   from
-======  ==================  ==============================
-0       115.6               core reset
-1       117.1               core reset
-2       97.6                core reset
-3       142.5               core reset
-4       31.3                core reset
-5       47.2                core reset
-======  ==================  ==============================
+======  ==================  ==============================================
+0       50.4                core reset
+1       147.6               pass start (``det_start_in``)
+2       13.1                pass start (``det_start_in``)
+3       19.2                core reset
+4       242.4               port register (``ldpc_apri_in[5]``), scaler
+5       21.7                pass state (``u_pass_state.state[1]``)
+======  ==================  ==============================================
 
 These are the layout tool's figures on the final layout (``cm1-eco-slack``).
 Hold at FF is met by the wiring, the inverters between stages and the spare

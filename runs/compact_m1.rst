@@ -1,31 +1,34 @@
 Metal-only scaling on the compact derivative
 ============================================
 
-These runs make ``scd_compact_m1`` on the routed database of ``scd_compact``
-(``compact_04``, final DEF unchanged since release 1.3). Each maps the
-change of the variant RTL onto the derivative's spares, connects them with
-every cell locked and routes the changed nets (``make cm1-layout``, 8
-threads, about two minutes). Slack is in ps, from the layout tool on the
-changed paths unless sign-off is named. The mapping scripts ran before the
-specification's section was written (``cm1_01`` to ``cm1_04``), and the
-section was then corrected from the review and from these runs.
+These runs make ``scd_compact_m1`` on the routed database of ``scd_compact``.
+``cm1_01`` to ``cm1_06`` ran on ``compact_04`` (final DEF unchanged since
+release 1.3), and ``cm1_07`` on ``compact_05``, the derivative laid out again
+from the base's netlist after the RTL fix of engine 0's forward seed receiver.
+Each maps the change of the variant RTL onto the derivative's spares,
+connects them with every cell locked and routes the changed nets (``make
+cm1-layout``, 8 threads, about two minutes). Slack is in ps, from the layout
+tool on the changed paths unless sign-off is named. The mapping scripts ran
+before the specification's section was written (``cm1_01`` to ``cm1_04``),
+and the section was then corrected from the review and from these runs.
 
-==============================  ===========  ===========  ===========  ===========  ===========  ===========
-figure                          ``01``       ``02``       ``03``       ``04``       ``05``       ``06``
-==============================  ===========  ===========  ===========  ===========  ===========  ===========
-spares used                     429          390          391          390          441          442
-spare buffers                   0            0            0            0            48           49
-setup of the changed paths      -219.8       -121.8       -24.5        +31.4        +32.2        +31.8
-hold, func and shift FF         +20.2        +1.3         +0.1         +27.1,       +19.8,       +19.8,
-                                                                       +20.2        +17.6        +19.8
-router DRC                      0            0            0            0            0            0
+==============================  ===========  ===========  ===========  ===========  ===========  ===========  ===========
+figure                          ``01``       ``02``       ``03``       ``04``       ``05``       ``06``       ``07``
+==============================  ===========  ===========  ===========  ===========  ===========  ===========  ===========
+derivative layout               ``04``       ``04``       ``04``       ``04``       ``04``       ``04``       ``05``
+spares used                     429          390          391          390          441          442          442
+spare buffers                   0            0            0            0            48           49           61
+setup of the changed paths      -219.8       -121.8       -24.5        +31.4        +32.2        +31.8        +13.6
+hold, func and shift FF         +20.2        +1.3         +0.1         +27.1,       +19.8,       +19.8,       +21.5,
+                                                                       +20.2        +17.6        +19.8        +12.7
+router DRC                      0            0            0            0            0            0            0
 sign-off setup SS, hold FF                                             +22.1,       +20.8,       +22.7,
                                                                        +8.9         +7.3         +14.9
 sign-off electrical                                                    33 pins      passes       passes
                                                                        over
 sign-off equiv and rtl                                                 fail (18     pass         pass
                                                                        registers)
-==============================  ===========  ===========  ===========  ===========  ===========  ===========
+==============================  ===========  ===========  ===========  ===========  ===========  ===========  ===========
 
 What limited each run
 ---------------------
@@ -64,41 +67,117 @@ frozen, equiv and rtl passed, but the capture of ``request_payload[9]`` into
 ``u_scheduler.held_payload[9]`` had 7.3 ps of hold at FF in shift.
 
 ``cm1_06`` pads the data of every new register that another clock's
-register feeds. It is the level's layout. The stage now also refuses any
-slew or load limit missed and any design path under 0 ps of setup or 10 ps
-of hold, since existing drivers gain loads.
+register feeds. It was the level's layout on ``compact_04``. The stage now
+also refuses any slew or load limit missed and any design path under 0 ps of
+setup or 10 ps of hold, since existing drivers gain loads. It used 356 logic
+spares, 37 flops and 49 buffers, grew the chains to 1,141 to 1,153 flops and
+left a reserve of 31.3 ps at the second a-priori register (engine 4).
+
+The new derivative layout (cm1_07)
+----------------------------------
+
+``compact_05`` lays out the base's netlist again after the RTL fix of
+engine 0's forward seed receiver, with the SRAM check times lengthened by 10%
+in the base constraints and the closing timing ECO that pads hold to 17 ps.
+Its cells and nets are not those of ``compact_04``, so the change was mapped
+afresh.
+
+The first try, with the mapping script of ``cm1_06``, was refused by the
+stage. The changed paths missed setup by 7.3 ps, on engine 3's
+``apri_second[0]``, which took the slot's last spare inverter 86 um away and
+two repeaters. 28 pins were over the 320 ps slew limit. They were on the
+``apply_config`` flops of engines 2 and 5, whose lane control stands west of
+their slots' spare groups. These flops gained loads 85 to 120 um away, and the
+old rule put the repeater beside the load, so the flop still drove the whole
+wire.
+
+Three rules of the mapping script mend this:
+
+- An existing driver counts its old net towards the reach, and its far loads
+  hang on one spare buffer beside the driver, taken from whichever slot's
+  groups stand nearest.
+- A mapped inverter that only turns an input back, where that input was taken
+  from ahead of a layout inverter, is dropped, and its loads take that
+  inverter's output. This saves 25 spare inverters, and 25 INVx1 of the
+  layout gain 1 to 6 loads each.
+- A copy of a signal behind a hold buffer is taken only where every copy is.
+
+With the reach rule alone the stage refused the layout again, with 24.5 ps
+short, because the nearest-copy rule had hung new loads on a hold buffer
+(HB1xp67, 161.5 ps). Each rule was also taken out alone once, and the stage
+failed without it. With all three, the stage passed:
+
+::
+
+   cells_added 0
+   cells_moved 0
+   cells_removed 0
+   nets_routed_again 771
+   router_violations 0
+   wiring_faults 0
+   changed_paths_func_slow_ps 510.4 13.6
+   changed_paths_func_fast_ps 18.1 21.5
+   changed_paths_shift_fast_ps 18.1 12.7
+
+=================================  ==============  ================  ==============
+figure                             first try       reach rule only   ``cm1_07``
+=================================  ==============  ================  ==============
+setup of the changed paths         -7.3            -24.5             +13.6
+pins over the slew limit           28              not kept          0
+stage                              refused         refused           passed
+=================================  ==============  ================  ==============
+
+The level's own checks then needed changes. The clock tree's exceptions
+in the sign-off configuration differed from the 37 used spare flops in 20
+names, and are now generated from ``spares_used.tsv``. The scan check
+stopped chain 8 at a repeater that the mapping took as an OR2 with joined
+inputs in front of a new flop's scan input, and left 199 flops on no chain.
+The chain itself shifts, and the check now follows such a cell as a buffer.
+The bad inputs of the census and the flow check now name the new mapping's
+spares and nets.
+
+Sign-off has not yet run on ``cm1_07``, so its sign-off rows in the table
+above are empty.
 
 The level's layout
 ------------------
 
-The change maps onto 356 logic spares and 37 spare flops, with 49 spare
-buffers for reach and hold (``spares_used.tsv``):
+``cm1_07`` maps the change onto 344 logic spares and 37 spare flops, with 37
+spare buffers for reach and 24 for hold (``spares_used.tsv``). A slot's row
+counts the spares taken from its groups, so engine 1's and engine 4's hold
+the 4 and 3 repeaters that stand beside drivers of engines 2 and 5:
 
 ====  ===  ===  =====  ====  ====  ===  ====  =====  =====  =====  ====  ====  =====
 slot  inv  buf  nand2  nor2  and2  or2  xor2  xnor2  aoi21  oai21  ao22  flop  total
 ====  ===  ===  =====  ====  ====  ===  ====  =====  =====  =====  ====  ====  =====
-e0    10   5    11     4     9     2    0     4      4      3      6     8     66
-e1    10   5    7      3     7     6    0     3      7      5      5     7     65
-e2    10   7    6      3     8     6    0     3      8      5      5     6     67
-e3    8    7    6      3     7     4    0     4      7      5      4     5     60
-e4    8    10   4      5     10    5    0     4      4      3      6     4     63
-e5    9    9    4      6     7     3    0     4      7      6      4     3     62
-west  10   5    8      6     6     4    0     0      4      10     2     4     59
+e0    10   9    5      2     8     9    0     4      8      5      4     8     72
+e1    8    6    6      2     9     7    0     4      7      5      4     7     65
+e2    8    7    6      2     8     6    0     3      8      6      5     6     65
+e3    6    10   5      2     10    9    0     3      8      4      5     5     67
+e4    4    7    2      6     8     6    0     4      7      5      4     4     57
+e5    6    6    4      4     9     3    0     4      7      6      4     3     56
+west  11   5    6      5     8     4    0     0      5      10     2     4     60
 ====  ===  ===  =====  ====  ====  ===  ====  =====  =====  =====  ====  ====  =====
+
+The BUF column holds 26 repeaters and 24 hold buffers. Two AND2 and nine OR2
+with joined inputs are repeaters, and the rest are logic. Of the 37
+repeaters, 14 stand beside existing drivers, 1.6 to 43 um from them.
 
 The 37 new sinks are 35 flops on ``clk_core`` leaves (33 in the engines'
 lane control and pass state, 2 in the scheduler) and 2 on ``clk_reg``
 (``u_regport.scale`` and ``request_payload[9]``), none behind a clock gate.
-The chains grow from 1,140 and 1,141 flops to 1,141 to 1,153, by 0, 5, 1,
-10, 8 and 13 insertions in chains 0 to 6, 7, 8, 9, 10 and 11
-(``make cm1-scan``). No cell was added, moved, removed or resized; 779 nets
-were routed again, with no router violation.
+The chains grow from 1,140 and 1,141 flops to 1,141 to 1,154, by 0, 9, 9, 5
+and 14 insertions in chains 0 to 7, 8, 9, 10 and 11 (``make cm1-scan``). No
+cell was added, moved, removed or resized. 771 nets were routed again, with
+no router violation.
 
-The worst changed paths are the select paths into the scaler's mux (from the
-core reset and the pass start through ``scale_next``), not the port
-register's path through the scaler, which keeps 188 ps or more. The reserve
-left at the second a-priori register is 31.3 ps in engine 4 (115.6, 117.1,
-97.6, 142.5, 31.3 and 47.2 ps in engines 0 to 5, ``make cm1-eco-slack``).
+The worst changed paths are the select paths into the scaler's mux. The
+worst of all runs from engine 2's window-start register ``det_start_in``
+through ``begin_pass`` and a repeater of engine 1's groups, and keeps
+13.6 ps in the stage's report. The port register's path through the scaler keeps 54.1 ps or more.
+The reserve left at the second a-priori register is 13.1 ps in engine 2
+(50.4, 147.6, 13.1, 19.2, 242.4 and 21.7 ps in engines 0 to 5, ``make
+cm1-eco-slack``).
 
 Mapping by synthesis
 --------------------
