@@ -85,6 +85,10 @@ The 15 detector pins of lane ``e`` (``det_llr``, ``det_ext`` bits
 ``e``) are placed on M5 along the north edge over the channel of slot ``e``,
 and the LDPC pins likewise along the south edge. All other pins are on M4 on
 the west edge, with ``clk_core`` at mid height and ``clk_reg`` 8 um below it.
+The floorplan places every pin from ``flow/pins.tcl``, which holds the places
+of every release, so that a new netlist moves no pin. The speed grade reads
+the same file. ``fast/base_pins.py`` writes it from the base's final layout
+(``make fast-pins``) and gives the same file again.
 
 Every port but the two clock pins has a buffer of its own, placed next to its
 pin after the timing-driven placement, so that no port meets logic directly.
@@ -166,9 +170,11 @@ Routing
 
 Signals and clocks are routed on M2 to M7. After the tree, timing is
 repaired at both corners in both modes, setup first and then hold with a
-margin of 5 ps, and 10 ps on the global routes, where only the ends below it
-are padded. Hold repair may use the HB delay cells, which are barred
-elsewhere. Slew and load are repaired after placement and again on the
+margin of 5 ps, and 18 ps on the global routes, where only the ends below it
+are padded. After detailed routing, a timing ECO on the routed database pads
+every end still under 17 ps, because the router and sign-off's extraction
+took up to 7 ps from an end that global routing had left at its margin.
+Hold repair may use the HB delay cells, which are barred elsewhere. Slew and load are repaired after placement and again on the
 global routes with 20% of each slew limit in hand, the ``scan_en`` tree
 included, because its leaves grew past the limit on routed wires. Global routing must end without overflow before the detailed
 route starts. The final stage fills the rows, connects the supplies and

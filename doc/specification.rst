@@ -687,15 +687,16 @@ step is judged at placement or global route before the next is tried:
    registers within 38 ps of the mean arrival, since a faster leaf eats into
    the port budgets above.
 
-Hold at FF is padded on the global routes to 23 ps, 5 ps more than in the
-base. In the first run at 769 ps (``fast_01``) an edge-store data pin left
+Hold at FF is padded on the global routes to 23 ps at the SRAM inputs and
+the input ports, 5 ps more than in the base. In the first run at 769 ps (``fast_01``) an edge-store data pin left
 global routing at 18 ps and kept only 9.0 ps at sign-off. Synthesis and
 repair put some flops in LVT or SLVT (304 of 13,690 in ``fast_01``, 267 in the
 base), and a faster flop shortens every hold path that it launches, the scan
 hops among them. Sign-off's hold at FF in shift mode covers those hops.
-A timing ECO on the routed database then pads every end still under 15 ps,
-since detailed routing can take some 7 ps from an end that global routing
-left at its margin.
+The timing ECO on the routed database, which every level runs, then pads
+every end still under 17 ps, since detailed routing and sign-off's
+extraction can take some 7 ps from an end that global routing left at its
+margin.
 
 RTL changes
 ~~~~~~~~~~~

@@ -48,8 +48,10 @@ hold orange.
 
 **Status: release 1.4, signed off.** `make release` in a clean clone at commit `10523f9` (run `release_05`, 201 minutes, exit 0) gave SIGNOFF PASS under the release bars on all six levels, `scd`, `scd_eco`, `scd_fast`, `scd_fast_m1`, `scd_compact` and `scd_compact_m1`, with every recorded figure matched, and every own script passed on the six layouts. The five released levels rebuilt to the same final databases as release 1.3, and `scd_compact_m1` to that of `cm1_06`. Excerpts are in `runs/signoff_release_05.rst`, and the figures in `runs/signoff.csv`. Since release 1.4 the register-file derivative `scd_rf` has been laid out and signed off on its own: the whole sign-off of its layout `rf_04` gave SIGNOFF PASS (28 checks, `runs/signoff_rf_04.rst`) and every own check passed on it, but release 1.5, one `make release` over the seven levels, has not been run yet, so `scd_rf` is in no release. Release 1.3 was `fb34d05` (run `release_04`), release 1.2 `eda6986` (run `release_03`), release 1.1 `731b043` (run `release_02`) and release 1.0 `c10ef6b` (run `release_01`).
 
-RTL freeze: commit `d50c5c9`. The one RTL change since then is outside
-synthesis (the assertions' arming, commit `a047c60`). The ECOs' RTL changes
+RTL freeze: commit `d50c5c9`. Two RTL changes came after it: the
+assertions' arming, outside synthesis (commit `a047c60`), and engine 0's drop
+of every forward seed of a flushed pass (commit `9e64c0c`), which the locked
+bench's `framing` run failed without. The ECOs' RTL changes
 are the patches `eco/rtl.patch`, `fast_m1/rtl.patch` and
 `compact_m1/rtl.patch` (after the functional ECO's), and the register-file
 derivative's is `rf/rtl.patch` on the base RTL.
@@ -130,7 +132,9 @@ proof of the bank's address control, with their bad inputs.
 - The kit ships no layout for the SRAMs. They are black boxes in the GDS, and
   DRC and LVS take them by their LEF pins.
 - Power and IR drop rest on the SRAMs' typical-only views, so those figures are
-  estimates. Timing through the SRAMs uses the same views, with a 10% derate.
+  estimates. Timing through the SRAMs and the register files uses the same
+  views, with their delays derated by 10% and their setup and hold times
+  lengthened by 10% at both corners, in both modes and in the hand-off SDC.
 - The `rtl` comparison lists nine registers of engine 0's command delay line
   as retimed in every level, and in `scd_eco` the bit-9 stages of every
   engine's line too (see `signoff/scd_eco.toml`). In `scd`, `scd_eco` and
@@ -142,12 +146,9 @@ proof of the bank's address control, with their bad inputs.
   of engine 0's delay line as retimed and rests 4 and 5 of their 45,042
   compare points on random cycles; the equivalence proofs of their final
   netlists cover them (`doc/closure.rst`).
-- The speed grade's setup margin fell from +48.2 ps (release 1.1) to +21.1 ps
-  with the spare cells and a new placement. Measured over three placement
-  seeds at global routing, the spare groups at the soft output's median cost
-  about 17 ps on average and the rest is placement spread
-  (`runs/fast_spares.rst`); the speed grade keeps its groups, because the
-  metal-only ECO was made on its base layers.
+- The base and the speed grade take every pin from `flow/pins.tcl`, the
+  places of every release, so a new netlist moves no pin. The derivatives
+  place theirs in the base's order in their own outlines.
 - The compact derivative's pin order, starting utilization, strips in front
   of the macro pins and lane pins over their own channels are the project's
   own checks (`make compact-checks`), not sign-off's.
@@ -243,7 +244,8 @@ checkout. The tools that each step uses, and their versions, are listed in
 `tools/README.rst`. The sign-off command `signoff` is installed on the machine
 and configured in `signoff/scd.toml`, `signoff/scd_eco.toml`,
 `signoff/scd_fast.toml`, `signoff/scd_fast_m1.toml`,
-`signoff/scd_compact.toml` and `signoff/scd_compact_m1.toml`.
+`signoff/scd_compact.toml`, `signoff/scd_compact_m1.toml` and
+`signoff/scd_rf.toml`.
 
 ## Documents
 
