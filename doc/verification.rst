@@ -220,11 +220,13 @@ speed grade's tree with its constraints: the flow check, the spare census in
 its ``--used`` mode (the spares in use by kind and region, and every other
 spare still tied and open), the equivalence proof against the patched RTL,
 scan shift, the four-state reset check, clocks, the ECO-point slack, the unit
-census, and the bench targets above. All passed on ``m1_01``. ``make
+census, and the bench targets above. All passed on ``m1_03``. ``make
 m1-layout-fails`` runs the ECO stage on a patch whose last gate of lane 0's
-bit 5 is a spare of the east slot (``tests/cases/m1_far_spare.sed``) and
-passes only if the stage refuses the layout on setup and saves no final
-database. On ``m1_01`` it refused it at -729.6 ps.
+bit 5 is a free spare of the east slot (``tests/cases/m1_far_spare.sed``)
+and passes only if the stage refuses the layout on setup and saves no final
+database. On ``m1_03`` it refused it at -715.3 ps. The case names the
+mapping's spare of that gate (``spare_e0_n4_xnor2_0``), so a new layout of
+the speed grade or a new mapping must update it.
 
 Compact derivative
 ------------------

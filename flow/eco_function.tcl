@@ -214,12 +214,49 @@ check_placement
 # the layout tool's extraction and sign-off's differ by about that much. Only
 # ends that miss it are padded, which spares the base's ends.
 set eco_hold_margin 11
+
+# Find the core registers that register-port registers feed
+#
+# In shift mode both clocks run in step, so these captures are timed for hold.
+# On eco_03 sign-off read 7.1 ps at FF in shift on the ECO's
+# u_scheduler.held_payload[9], fed from u_regport.request_payload[9], where
+# the layout tool had read it above the margin. Their repair adds 7 ps to the
+# margin, as the speed grade's does at the SRAM inputs and the ports.
+set core_registers {}
+foreach register [all_registers -clock clk_core] {
+    dict set core_registers [get_full_name $register] 1
+}
+set crossing_clock_pins {}
+foreach end [get_fanout -from [all_registers -clock clk_reg -output_pins] -endpoints_only] {
+    set cell [get_cells -of_objects $end]
+    if {[dict exists $core_registers [get_full_name $cell]]} {
+        lappend crossing_clock_pins {*}[get_pins -of_objects $cell -filter "is_clock==1"]
+    }
+}
+set crossing_clock_pins [lsort -unique $crossing_clock_pins]
+puts "eco: [llength $crossing_clock_pins] core registers fed from the register port padded 7 ps more"
+
+proc repair_eco_hold {} {
+    global layout_modes crossing_clock_pins eco_hold_margin hold_delay_cells
+    foreach mode $layout_modes {
+        set_scene ${mode}_slow
+        set_clock_uncertainty -hold 15 $crossing_clock_pins
+    }
+    set_scene func_slow
+    unset_dont_use [get_lib_cells $hold_delay_cells]
+    set hold_repair_margin $eco_hold_margin
+    source tools/repair_hold_missed.tcl
+    set_dont_use [get_lib_cells $hold_delay_cells]
+    foreach mode $layout_modes {
+        set_scene ${mode}_slow
+        unset_clock_uncertainty -hold $crossing_clock_pins
+    }
+    set_scene func_slow
+}
+
 repair_design
 repair_timing -setup
-unset_dont_use [get_lib_cells $hold_delay_cells]
-set hold_repair_margin $eco_hold_margin
-source tools/repair_hold_missed.tcl
-set_dont_use [get_lib_cells $hold_delay_cells]
+repair_eco_hold
 detailed_placement
 check_placement
 lock_base PLACED
@@ -262,10 +299,7 @@ extract_parasitics -ext_model_file $rc_rules -for_timing
 report_worst_slack -min -digits 1
 set pins_before_hold [net_pins]
 global_route -start_incremental
-unset_dont_use [get_lib_cells $hold_delay_cells]
-set hold_repair_margin $eco_hold_margin
-source tools/repair_hold_missed.tcl
-set_dont_use [get_lib_cells $hold_delay_cells]
+repair_eco_hold
 lock_base LOCKED
 detailed_placement
 check_placement
