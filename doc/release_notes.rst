@@ -1,6 +1,31 @@
 Sausalito-SCD release notes
 ===========================
 
+Changes since release 1.4
+-------------------------
+
+These changes are on ``main`` and not yet in a release. Every level was laid
+out again once and signed off by a whole run of the sign-off command
+(``runs/seed_flush.rst``); no ``make release`` has run on them.
+
+- Engine 0 drops every forward seed of a flushed pass, from the flush to its
+  next accepted window. Before, a seed that engine 5 sent after a flush had
+  passed engine 0 was held and could be written into a later codeword's word,
+  or a discard still high at the message's last beat dropped the first seed
+  sent after the re-arm. The locked bench's ``framing`` run covers both.
+- The setup and hold times of the SRAMs, and of the register files in
+  ``scd_rf``, are lengthened by 10% in both modes of every level and in the
+  hand-off SDC, as the speed grade's already were.
+- Every level ends with the timing ECO on the routed database that pads hold
+  to 17 ps, the base included, and the functional ECO pads the core
+  registers that register-port registers feed 7 ps more.
+- The base and the speed grade place every pin from ``flow/pins.tcl``, the
+  places of every release, so the pins did not move.
+- The speed grade's register-port spare groups stand in the west end.
+- The metal-only scaling of ``scd_compact_m1`` was mapped again on the new
+  derivative layout, with three new rules for far loads of existing drivers,
+  inverters and hold buffers.
+
 Release 1.4
 -----------
 
