@@ -830,24 +830,33 @@ def main():
 
         # Put the buffer of an existing driver beside it, from whichever slot,
         # since a buffer at the loads leaves the driver the whole wire
-        if region_name == "driver":
-            buffer, kind, pins = nearest_buffer(driver_place(net))
-            region_name = spare_region(buffer)
-        else:
-            target = middle([driver_place(net), middle(points)]) if not short_scan else middle(points)
-            buffer, kind, pins = stand_in_buffer(region_name, target)
-        repeaters += 1
-        out = f"cm1_repeat_{repeaters}"
-        new_nets.add(out)
-        net_place[out] = place_of(buffer)
-        spare_pins.append((buffer, pins[0], net))
-        if pins[1]:
-            spare_pins.append((buffer, pins[1], net))
-        spare_pins.append((buffer, "Y", out))
+        #
+        # The data of a register that another clock's register feeds get two
+        # buffers in series. With one, sign-off read 3.7 ps of hold at FF in
+        # shift on u_scheduler.held_payload[9] (cm1_07), whose capture clock
+        # it puts later than the layout tool does, with no reconvergence credit.
+        crossing_data = short_scan and any(rows[index][1] == "D" for rows, index in loads)
+        source = net
+        for _ in range(2 if crossing_data else 1):
+            if region_name == "driver":
+                buffer, kind, pins = nearest_buffer(driver_place(net))
+                region_name = spare_region(buffer)
+            else:
+                target = middle([driver_place(net), middle(points)]) if not short_scan else middle(points)
+                buffer, kind, pins = stand_in_buffer(region_name, target)
+            repeaters += 1
+            out = f"cm1_repeat_{repeaters}"
+            new_nets.add(out)
+            net_place[out] = place_of(buffer)
+            spare_pins.append((buffer, pins[0], source))
+            if pins[1]:
+                spare_pins.append((buffer, pins[1], source))
+            spare_pins.append((buffer, "Y", out))
+            used.append((buffer, kind, region_name, "repeater" if not short_scan else "hold", "-", "-", "-"))
+            source = out
         for rows, index in loads:
             inst, pin, _ = rows[index]
             rows[index] = (inst, pin, out)
-        used.append((buffer, kind, region_name, "repeater" if not short_scan else "hold", "-", "-", "-"))
     print(f"metal eco: {repeaters} spare buffers drive long connections or pad scan inputs")
 
     # Check the reach of every connection
