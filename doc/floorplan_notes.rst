@@ -346,7 +346,7 @@ settings of ``rf/settings.tcl``, appended to the flow settings. The outline
 and the slots are derived in the specification, section *Register-file
 derivative*. The core is 456.84 by 93.15 um: a west end of 300 sites and six
 slots of 1,360 sites (73.44 um, also 1,530 M5 tracks). The starting
-utilization is 63.92% and the die 461.16 by 98.01 um, 45,198.3 um2.
+utilization is 63.89% (``rf_05``) and the die 461.16 by 98.01 um, 45,198.3 um2.
 
 Slot arrangement
 ~~~~~~~~~~~~~~~~

@@ -573,19 +573,19 @@ turnaround                        266 cycles, at most 272
 ================================  ============================================================
 
 The plan estimated about 11,500 cells an engine and 6,000 shared, 75,000 in
-all. Synthesis of the frozen RTL (run ``route_04``) gives:
+all. Synthesis of the RTL (run ``route_07``) gives:
 
 ==========  =======  =========
 unit        cells    area (um2)
 ==========  =======  =========
-engine 0    10,266   1,478.1
-engine 1    9,918    1,444.1
-engine 2    9,889    1,436.0
-engine 3    9,831    1,428.8
-engine 4    9,968    1,434.6
-engine 5    9,729    1,413.0
-shared      3,226    336.6
-total       62,827   8,971.3
+engine 0    10,178   1,475.1
+engine 1    9,853    1,436.4
+engine 2    9,953    1,437.4
+engine 3    9,837    1,428.9
+engine 4    9,801    1,421.6
+engine 5    9,687    1,407.9
+shared      3,195    336.5
+total       62,504   8,943.9
 ==========  =======  =========
 
 Every unit of the plan is present, and ``ENGINES`` is at its maximum of 6. The
@@ -783,13 +783,13 @@ total                                     72      1,224 cells
 ========================================  ======  ======================================
 
 The 72 groups hold 1,152 spare cells and 72 tie cells, 1,224 cells or 1.66%
-of the speed grade's 73,642 cells (taps and fill excluded, run ``fast_07``). A
+of the speed grade's 73,868 cells (taps and fill excluded, run ``fast_09``). A
 slot's port registers do not stand in rows: most of a lane's registers lie
 near its pins, but some valid and start registers stand in the neighbouring
 slot. The groups of an edge are therefore aimed at the slot's port registers
 farthest first, so that an outlying register gets a group of its own, and
 every port register has a group of each kind within 25 um (Manhattan). In
-``fast_07`` the worst reach is 15.9 um. A wire of 25 um costs an SLVT x1 gate
+``fast_09`` the worst reach is 14.2 um. A wire of 25 um costs an SLVT x1 gate
 about 30 ps at SS, so the gates of one change must come from the nearest
 groups.
 
@@ -870,7 +870,7 @@ path                                        budget
                                             groups about 30 ps. The register's output
                                             then drives four inputs, and its slower
                                             slew costs as much again, so the ECO
-                                            leaves 40 to 60 ps (54.7 ps in ``m1_01``)
+                                            leaves 40 to 60 ps (114.9 ps in ``m1_03``)
 ``det_ext`` register to pin, FF             hold only grows with the added gates
 answer register ``ID[9]``, ``clk_reg``       6.666 ns period, more than 2.5 ns of slack
 ==========================================  ==========================================
@@ -1224,11 +1224,12 @@ spare drives gets, for its far loads in each slot, a buffer of that slot's
 groups halfway between the driver and those loads. A scan input whose source
 stands within 20 um of its flop, and the data of a register that another
 clock's register feeds (``u_scheduler.held_payload[9]`` from
-``u_regport.request_payload[9]``), get a spare buffer of the load's slot at
-the load, for hold at FF.
+``u_regport.request_payload[9]``), get spare buffers of the load's slot at
+the load for hold at FF: one for the scan input, and two in series for the
+data, whose capture from another clock gets no reconvergence credit.
 
-The change then uses 442 spares of the 1,224 placed: 344 logic spares, 37
-flops, 37 repeaters (26 BUF, and 2 AND2 and 9 OR2 with joined inputs) and 24
+The change then uses 443 spares of the 1,224 placed: 344 logic spares, 37
+flops, 37 repeaters (26 BUF, and 2 AND2 and 9 OR2 with joined inputs) and 25
 BUF for hold. 14 of the repeaters stand beside existing drivers, 1.6 to 43 um
 from them. Seven of these come from a neighbouring slot's groups, 4 from
 engine 1's for engine 2's lane control and 3 from engine 4's for engine 5's.
@@ -1271,12 +1272,12 @@ derivative's 300 ps goal, is per engine:
 ======  ==================  ==============================================
 engine  reserve left (ps)   from
 ======  ==================  ==============================================
-0       50.4                core reset
-1       147.6               pass start (``det_start_in``)
-2       13.1                pass start (``det_start_in``)
+0       51.8                core reset
+1       144.8               pass start (``det_start_in``)
+2       13.4                pass start (``det_start_in``)
 3       19.2                core reset
-4       242.4               port register (``ldpc_apri_in[5]``), scaler
-5       21.7                pass state (``u_pass_state.state[1]``)
+4       243.7               port register (``ldpc_apri_in[5]``), scaler
+5       19.0                pass state (``u_pass_state.state[1]``)
 ======  ==================  ==============================================
 
 These are the layout tool's figures on the final layout (``cm1-eco-slack``).
@@ -1457,8 +1458,8 @@ and six edge stores (1,556.1 um2). At 64% the core is 42,500 um2, or 456.3 um
 wide. The core is made of the compact derivative's west end of 300 sites
 (16.2 um) and six slots of 1,360 sites (73.44 um), 456.84 um in all. A slot
 of 1,360 sites is also exactly 1,530 M5 tracks, so every lane's pins repeat
-at the slot pitch. The project's utilization check measures 63.92% on the
-floorplan (runs ``rf_02`` to ``rf_04``). With the base's margins the die is 461.16 by
+at the slot pitch. The project's utilization check measures 63.89% on the
+floorplan (run ``rf_05``). With the base's margins the die is 461.16 by
 98.01 um, 45,198.3 um2, an aspect of 4.7 to 1 and 302 um2 under the limit.
 The first layout (``rf_01``) had slots of 1,362 sites, whose lane pins could
 not repeat on the M5 tracks (review row V5). The strips

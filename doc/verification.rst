@@ -191,7 +191,8 @@ register has a spare of each kind within 25 um. ``make
 fast-spare-census-fails`` hangs one spare's output on a net
 (``tests/cases/spare_output_connected.sed``) and passes only if the census
 fails. The scan and floorplan checks leave the spare flops out of the chains.
-All of them passed on ``fast_07``.
+All of them passed on ``fast_09``. The census failed on ``fast_08``, where
+four groups of the register port stood in engine 0's slot.
 
 Metal-only ECO
 --------------
@@ -252,7 +253,7 @@ its own tree:
   clocks, the ECO-point slack, the equivalence proof and the unit census, with
   their failing cases, as for the speed grade.
 
-All passed on ``compact_04``. The census failed on ``compact_01`` and
+All passed on ``compact_05``. The census failed on ``compact_01`` and
 ``compact_03``, whose soft-output group of engine 0 stood in the west end.
 
 Metal-only scaling on the compact derivative
@@ -330,7 +331,7 @@ variant.
 - the equivalence proof against the level's synthesis, the four-state reset
   check, clocks, the unit census, and the bench targets above.
 
-All passed on ``cm1_06``.
+All passed on ``cm1_08``.
 
 Several of these bad inputs name particular spares of the mapping, because
 each moves or cuts one used spare: ``spare_e0_n4_flop`` (engine 0's

@@ -3,7 +3,7 @@ Metal-only scaling on the compact derivative
 
 These runs make ``scd_compact_m1`` on the routed database of ``scd_compact``.
 ``cm1_01`` to ``cm1_06`` ran on ``compact_04`` (final DEF unchanged since
-release 1.3), and ``cm1_07`` on ``compact_05``, the derivative laid out again
+release 1.3), and ``cm1_07`` and ``cm1_08`` on ``compact_05``, the derivative laid out again
 from the base's netlist after the RTL fix of engine 0's forward seed receiver.
 Each maps the change of the variant RTL onto the derivative's spares,
 connects them with every cell locked and routes the changed nets (``make
@@ -136,14 +136,22 @@ The chain itself shifts, and the check now follows such a cell as a buffer.
 The bad inputs of the census and the flow check now name the new mapping's
 spares and nets.
 
-Sign-off has not yet run on ``cm1_07``, so its sign-off rows in the table
-above are empty.
+The whole sign-off of ``cm1_07`` passed (SIGNOFF PASS, 29 checks, setup
++11.8 ps at SS), but read +3.7 ps of hold at FF in shift on
+``u_scheduler.held_payload[9]`` (``spare_s_n5_flop``), which captures
+``u_regport.request_payload[9]`` (``spare_s_n3_flop``) from ``clk_reg``
+through one spare buffer, under the 10 ps kept for the top level. The stage
+had read the design at +12.7 ps: sign-off puts the capture clock on that
+west leaf later than the layout tool does, and a capture from another clock
+gets no reconvergence credit. ``cm1_08`` gives such data two spare buffers in
+series. The stage then read +13.9 ps of setup and +21.6 ps of hold at FF in
+both modes on the changed paths, with 443 spares and 772 nets routed again.
 
 The level's layout
 ------------------
 
-``cm1_07`` maps the change onto 344 logic spares and 37 spare flops, with 37
-spare buffers for reach and 24 for hold (``spares_used.tsv``). A slot's row
+``cm1_08`` maps the change onto 344 logic spares and 37 spare flops, with 37
+spare buffers for reach and 25 for hold (``spares_used.tsv``). A slot's row
 counts the spares taken from its groups, so engine 1's and engine 4's hold
 the 4 and 3 repeaters that stand beside drivers of engines 2 and 5:
 
@@ -156,10 +164,10 @@ e2    8    7    6      2     8     6    0     3      8      6      5     6     6
 e3    6    10   5      2     10    9    0     3      8      4      5     5     67
 e4    4    7    2      6     8     6    0     4      7      5      4     4     57
 e5    6    6    4      4     9     3    0     4      7      6      4     3     56
-west  11   5    6      5     8     4    0     0      5      10     2     4     60
+west  11   6    6      5     8     4    0     0      5      10     2     4     61
 ====  ===  ===  =====  ====  ====  ===  ====  =====  =====  =====  ====  ====  =====
 
-The BUF column holds 26 repeaters and 24 hold buffers. Two AND2 and nine OR2
+The BUF column holds 26 repeaters and 25 hold buffers. Two AND2 and nine OR2
 with joined inputs are repeaters, and the rest are logic. Of the 37
 repeaters, 14 stand beside existing drivers, 1.6 to 43 um from them.
 
@@ -168,16 +176,16 @@ lane control and pass state, 2 in the scheduler) and 2 on ``clk_reg``
 (``u_regport.scale`` and ``request_payload[9]``), none behind a clock gate.
 The chains grow from 1,140 and 1,141 flops to 1,141 to 1,154, by 0, 9, 9, 5
 and 14 insertions in chains 0 to 7, 8, 9, 10 and 11 (``make cm1-scan``). No
-cell was added, moved, removed or resized. 771 nets were routed again, with
-no router violation.
+cell was added, moved, removed or resized. 772 nets were routed again in
+``cm1_08``, with no router violation.
 
 The worst changed paths are the select paths into the scaler's mux. The
 worst of all runs from engine 2's window-start register ``det_start_in``
 through ``begin_pass`` and a repeater of engine 1's groups, and keeps
-13.6 ps in the stage's report. The port register's path through the scaler keeps 54.1 ps or more.
-The reserve left at the second a-priori register is 13.1 ps in engine 2
-(50.4, 147.6, 13.1, 19.2, 242.4 and 21.7 ps in engines 0 to 5, ``make
-cm1-eco-slack``).
+13.9 ps in the stage's report on ``cm1_08``. The port register's path through
+the scaler keeps 54.1 ps or more. The reserve left at the second a-priori
+register is 13.4 ps in engine 2 (51.8, 144.8, 13.4, 19.2, 243.7 and 19.0 ps
+in engines 0 to 5, ``make cm1-eco-slack`` on ``cm1_08``).
 
 Mapping by synthesis
 --------------------
