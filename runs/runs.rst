@@ -346,6 +346,126 @@ fill and taps, and utilization counts cells, taps and macros over the core.
      - 0
      - ``scd_rf`` signed off, 45,198.3 um2
 
+   * - ``route_05``
+     - ``9e64c0c``, SRAM check times lengthened
+     - final, sign-off slack
+     - +35.2 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0
+     - no timing ECO; hold under 10 ps at a scan hop
+
+   * - ``route_06``
+     - as ``route_05``
+     - final
+     - +29.8
+     - 0
+     - +17.0
+     - 0
+     - 0
+     - timing ECO added; 231 pins moved by the new netlist
+
+   * - ``route_07``
+     - as ``route_05``
+     - final, whole sign-off passed
+     - +30.7 (sign-off)
+     - 0
+     - +15.0 (sign-off)
+     - 0
+     - 0
+     - pins from ``flow/pins.tcl``; ``scd`` signed off
+
+   * - ``eco_03``
+     - as ``route_05`` with the ECO's patch
+     - ECO on ``route_07``, whole sign-off passed
+     - +30.6 (sign-off)
+     - 0
+     - +7.1 (sign-off, shift)
+     - 0
+     - 0
+     - 424 cells added; hold under 10 ps on a capture from ``clk_reg``
+
+   * - ``eco_04``
+     - as ``eco_03``
+     - ECO on ``route_07``, whole sign-off passed
+     - +30.6 (sign-off)
+     - 0
+     - +13.9 (sign-off)
+     - 0
+     - 0
+     - core registers fed from the register port padded 7 ps more; ``scd_eco`` signed off
+
+   * - ``fast_08``
+     - ``9e64c0c`` at 769 ps
+     - final, whole sign-off stopped
+     - +27.8
+     - 0
+     - +17.0
+     - 0
+     - 0
+     - frozen pins failed against ``route_06``; spare census failed
+
+   * - ``fast_09``
+     - as ``fast_08``
+     - final, whole sign-off passed
+     - +50.5 (sign-off)
+     - 0
+     - +13.6 (sign-off)
+     - 0
+     - 0
+     - register port's groups in the west end; ``scd_fast`` signed off
+
+   * - ``m1_03``
+     - as ``fast_08`` with the metal-only patch
+     - metal-only ECO on ``fast_09``, whole sign-off passed
+     - +50.5 (sign-off)
+     - 0
+     - +13.6 (sign-off)
+     - 0
+     - 0
+     - 61 spares, 143 nets; ``scd_fast_m1`` signed off
+
+   * - ``compact_05``
+     - ``route_05``'s netlist
+     - final, whole sign-off passed
+     - +23.2 (sign-off)
+     - 0
+     - +13.5 (sign-off)
+     - 0
+     - 0
+     - ``scd_compact`` signed off
+
+   * - ``cm1_07``
+     - as ``eco_03`` with the variant patch
+     - metal-only ECO on ``compact_05``, whole sign-off passed
+     - +11.8 (sign-off)
+     - 0
+     - +3.7 (sign-off, shift)
+     - 0
+     - 0
+     - 442 spares; hold under 10 ps on a capture from ``clk_reg``
+
+   * - ``cm1_08``
+     - as ``cm1_07``
+     - metal-only ECO on ``compact_05``, whole sign-off passed
+     - C+50.5 (sign-off)
+     - 0
+     - C+13.6 (sign-off)
+     - 0
+     - 0
+     - two hold buffers on that capture, 443 spares; ``scd_compact_m1`` signed off
+
+   * - ``rf_05``
+     - ``9e64c0c`` with ``rf/rtl.patch``
+     - final, whole sign-off passed
+     - +34.3 (sign-off)
+     - 0
+     - +14.1 (sign-off)
+     - 0
+     - 0
+     - ``scd_rf`` signed off
+
 Records: ``place_01.rst``, ``route_01.rst``, ``route_02.rst``,
 ``signoff_route_02.rst``, ``route_03.rst``, ``signoff_route_03.rst`` (the whole sign-off
 that passed), ``route_04.rst`` (hold margin at FF), ``signoff_route_04.rst``
@@ -361,4 +481,7 @@ padding by class and its spare cells, ``fast_06`` and ``fast_07``),
 (release 1.3, the five levels), ``compact_m1.rst`` (the metal-only scaling
 ``scd_compact_m1`` on the derivative, runs ``cm1_01`` to ``cm1_06``),
 ``signoff_release_05.rst`` (release 1.4, the six levels), ``rf.rst`` (the register-file derivative ``scd_rf``, runs ``rf_01`` to
-``rf_04``), ``signoff_rf_04.rst`` (its whole sign-off).
+``rf_04``), ``signoff_rf_04.rst`` (its whole sign-off), ``seed_flush.rst``
+(every level laid out again with engine 0's seed drop and the lengthened
+SRAM check times, ``route_05`` to ``rf_05``) and ``signoff_seed_flush.rst``
+(their whole sign-offs).

@@ -46,7 +46,7 @@ hold orange.
 
 ![Register-file derivative](runs/scd_rf_routed.png)
 
-**Status: release 1.4, signed off.** `make release` in a clean clone at commit `10523f9` (run `release_05`, 201 minutes, exit 0) gave SIGNOFF PASS under the release bars on all six levels, `scd`, `scd_eco`, `scd_fast`, `scd_fast_m1`, `scd_compact` and `scd_compact_m1`, with every recorded figure matched, and every own script passed on the six layouts. The five released levels rebuilt to the same final databases as release 1.3, and `scd_compact_m1` to that of `cm1_06`. Excerpts are in `runs/signoff_release_05.rst`, and the figures in `runs/signoff.csv`. Since release 1.4 the register-file derivative `scd_rf` has been laid out and signed off on its own: the whole sign-off of its layout `rf_04` gave SIGNOFF PASS (28 checks, `runs/signoff_rf_04.rst`) and every own check passed on it, but release 1.5, one `make release` over the seven levels, has not been run yet, so `scd_rf` is in no release. Release 1.3 was `fb34d05` (run `release_04`), release 1.2 `eda6986` (run `release_03`), release 1.1 `731b043` (run `release_02`) and release 1.0 `c10ef6b` (run `release_01`).
+**Status: every level signed off on this commit's layouts, not yet released.** Engine 0 now drops every forward seed of a flushed pass, and the SRAM and register-file setup and hold times are lengthened by 10% in every level, so each of the seven levels was laid out once more (`runs/seed_flush.rst`). The whole sign-off command run on each of those layouts, one after the other with `--record`, gave SIGNOFF PASS on all seven levels, and every own script passed on them; excerpts are in `runs/signoff_seed_flush.rst` and the figures in `runs/signoff.csv`. No `make release` has run on them, so they are in no release. The last release is 1.4, commit `10523f9` (run `release_05`), whose six levels were the layouts before this round; `scd_rf` has been in no release. Release 1.3 was `fb34d05` (run `release_04`), release 1.2 `eda6986` (run `release_03`), release 1.1 `731b043` (run `release_02`) and release 1.0 `c10ef6b` (run `release_01`).
 
 RTL freeze: commit `d50c5c9`. Two RTL changes came after it: the
 assertions' arming, outside synthesis (commit `a047c60`), and engine 0's drop
@@ -58,71 +58,56 @@ derivative's is `rf/rtl.patch` on the base RTL.
 
 ## Targets and results
 
-Figures come from the release run `release_01` (`make release` in a clean
-clone, at commit `c10ef6b`), judged by the sign-off command unless the
-source says otherwise. The base layout is that of `route_04` and the ECO
-layout that of `eco_01`; `release_02` and `release_03` rebuilt both and gave
-the same recorded figures. The `scd_fast` column comes from the whole
-sign-off of its layout `fast_07` (`runs/fast_spares.rst`), and the
-`scd_fast_m1` column from that of the metal-only ECO `m1_01`
-(`runs/fast_m1.rst`), both rebuilt by `release_03` with the same recorded
-figures, and the own checks named. The `scd_compact` column comes from the
-whole sign-off of its layout `compact_04` (`runs/compact.rst`), rebuilt by
-`release_04` with the same recorded figures. `release_04` rebuilt every level
-to the same final databases. The `scd_compact_m1` column comes from the whole
-sign-off of its layout `cm1_06` (`runs/compact_m1.rst`) and the own checks
-named, and `release_05` rebuilt all six levels to the same final databases
-with the same recorded figures. The `scd_rf` column comes from the whole
-sign-off of its layout `rf_04` (`runs/rf.rst`) and the own checks named; no
-release run has rebuilt it yet.
+Figures come from the whole sign-off of each level's layout of this round
+(`runs/seed_flush.rst`), judged by the sign-off command unless the source
+names an own check: `route_07` for `scd`, the functional ECO `eco_04` on it
+for `scd_eco`, `fast_09` for `scd_fast`, the metal-only ECO `m1_03` on it for
+`scd_fast_m1`, `compact_05` for `scd_compact`, the metal-only scaling `cm1_08`
+on it for `scd_compact_m1` and `rf_05` for `scd_rf`. The own checks ran on the
+same layouts.
 
 | target | limit | `scd` | `scd_eco` | `scd_fast` | `scd_fast_m1` | `scd_compact` | `scd_compact_m1` | `scd_rf` | source |
 |---|---|---|---|---|---|---|---|---|---|
-| core clock, setup | 833 ps at SS (769 ps for `scd_fast` and `scd_fast_m1`), 25 ps uncertainty, 5% OCV | +30.0 ps | +30.0 ps | +21.1 ps at 769 ps | +21.1 ps at 769 ps | +22.7 ps | +22.7 ps | +48.1 ps | sign-off timing, worst slack func SS |
-| hold | 8 ps uncertainty, also at FF | +11.2 ps (func FF), +11.2 ps (shift FF) | +11.2 ps (func FF), +11.2 ps (shift FF) | +14.8 ps (func FF), +14.8 ps (shift FF) | +14.8 ps (func FF), +14.8 ps (shift FF) | +14.8 ps (func FF), +14.8 ps (shift FF) | +14.9 ps (func FF), +14.9 ps (shift FF) | +14.9 ps (func FF), +14.9 ps (shift FF) | sign-off timing |
+| core clock, setup | 833 ps at SS (769 ps for `scd_fast` and `scd_fast_m1`), 25 ps uncertainty, 5% OCV | +30.7 ps | +30.6 ps | +50.5 ps at 769 ps | +50.5 ps at 769 ps | +23.2 ps | +11.6 ps | +34.3 ps | sign-off timing, worst slack func SS |
+| hold | 8 ps uncertainty, also at FF | +15.0 ps (func FF), +15.0 ps (shift FF) | +13.9 ps (func FF), +13.9 ps (shift FF) | +13.6 ps (func FF), +13.6 ps (shift FF) | +13.6 ps (func FF), +13.6 ps (shift FF) | +13.5 ps (func FF), +13.5 ps (shift FF) | +13.6 ps (func FF), +13.3 ps (shift FF) | +14.1 ps (func FF), +14.1 ps (shift FF) | sign-off timing |
 | hold margin kept for the top level | 10 ps at FF | met | met | met | met | met | met | met | sign-off timing |
-| port budgets | det 375/333 ps, LDPC 333 ps, register port 3.3 ns | met | met | met | met, `det_ext` +54.7 ps | met | met | met | sign-off timing |
-| core skew | 60 ps | 28.7 ps | 29.3 ps | 32.0 ps (own check) | 32.0 ps (own check) | 36.6 ps | 36.5 ps | 27.2 ps | sign-off clocks, `check-clocks` |
-| port registers from the mean | 35 ps | 8.9 ps | 8.8 ps | 14.7 ps | 14.7 ps | 15.4 ps | 15.4 ps | 18.6 ps | sign-off clocks |
-| SLVT share | at most 28% of cells | 7.0% | 7.2% | 8.9% | 8.9% | 7.2% | 7.2% | 9.9% | `check-census-final` |
-| static IR drop | 3% per rail | 0.69% at 149.4 mW | 0.69% at 148.2 mW | 0.64% at 156.2 mW | 0.64% at 156.2 mW | 0.45% at 150.1 mW | 0.45% at 148.9 mW | 0.78% at 147.2 mW (own check at placement: 1.72%, 0.86% over the register files) | sign-off ir, power (estimate: typical SRAM views); `rf-ir-placement` |
+| port budgets | det 375/333 ps, LDPC 333 ps, register port 3.3 ns | met | met | met | met, `det_ext` +114.9 ps | met | met | met | sign-off timing |
+| core skew | 60 ps | 32.1 ps | 32.2 ps | 32.2 ps | 32.0 ps | 32.2 ps | 32.1 ps | 32.2 ps | sign-off clocks, `check-clocks` |
+| port registers from the mean | 35 ps | 10.5 ps | 10.5 ps | 11.2 ps | 11.0 ps | 14.0 ps | 13.8 ps | 10.9 ps | sign-off clocks |
+| SLVT share | at most 28% of cells | 6.8% | 6.9% | 13.0% | 13.0% | 8.0% | 8.0% | 6.8% | `check-census-final` |
+| static IR drop | 3% per rail | 0.61% at 149.2 mW | 0.60% at 147.9 mW | 0.65% at 156.8 mW | 0.65% at 156.8 mW | 0.45% at 148.9 mW | 0.45% at 147.8 mW | 0.78% at 147.1 mW | sign-off ir, power (estimate: typical SRAM views) |
 | DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean | sign-off drc, lvs (see below) |
 | die area | at most 58,900 um2 (outline frozen) | 58,853 um2 | 58,853 um2 | 58,853 um2 | 58,853 um2 | 50,787.2 um2 (at most 50,900 um2) | 50,787.2 um2 (at most 50,900 um2) | 45,198.3 um2 (at most 45,500 um2) | sign-off layout |
-| utilization | 58% at the start | 59.9% routed | 60.0% routed | 60.3% routed | 60.3% routed | 68.01% at the start, 69.7% routed | 69.7% routed | 63.92% at the start, 65.8% routed | sign-off placement |
-| cells | planned at about 75,000, ceiling 150,000 | 62,827 synthesized | 62,406 synthesized (patched RTL) | 62,757 synthesized | 63,800 synthesized (patched RTL) | 62,827 synthesized (the base's netlist) | 62,189 synthesized (variant RTL) | 61,915 synthesized (own RTL) | synthesis |
-| spare cells | 1% to 2% of cells, within 25 um of every port register | | | 1,152 and 72 ties, 1.66%, 15.9 um | 61 used | 1,152 and 72 ties, 1.66%, 14.3 um | 442 used: 37 flops, 356 logic, 49 buffers | 1,152 and 72 ties, 1.68%, within 25 um | `fast-spare-census`, `m1-spare-census`, `cm1-spare-census`, `rf-spare-census` |
-| scan | 12 chains within 10% | 12 chains of 1,140 to 1,141 flops | 12 chains of 1,141 to 1,166 flops (spread 2.2%) | 12 chains of 1,140 to 1,141 flops | 12 chains of 1,140 to 1,141 flops | 12 chains of 1,140 to 1,141 flops | 12 chains of 1,141 to 1,153 flops (spread 1.0%) | 12 chains of 1,140 to 1,141 flops | `check-scan-final`, `check-scan-eco`, `cm1-scan`, `rf-checks` |
-| ECO reserve | 300 ps at the a-priori inputs | 384 to 427 ps | used by the scaler | 347 to 365 ps (ECO not applied) | 347 to 365 ps | 375 to 434 ps | 31.3 ps left (engine 4), the level's own figure | 407 to 437 ps | `check-eco-slack`, `cm1-eco-slack`, `rf-checks` |
-| ECO size | at most 500 cells added or moved (`scd_eco`), none (`scd_fast_m1`, `scd_compact_m1`) | | 435 added, 0 moved |  | 0 added, 0 moved, 142 nets routed again |  | 0 added, 0 moved, 779 nets routed again | | sign-off frozen and goals |
+| utilization | 58% at the start | 59.8% routed | 59.9% routed | 60.4% routed | 60.4% routed | 67.95% at the start, 69.6% routed | 69.6% routed | 63.89% at the start, 65.9% routed | sign-off placement |
+| cells | planned at about 75,000, ceiling 150,000 | 62,504 synthesized | 62,135 synthesized (patched RTL) | 62,731 synthesized | 63,347 synthesized (patched RTL) | 62,504 synthesized (the base's netlist) | 62,284 synthesized (variant RTL) | 61,986 synthesized (own RTL) | synthesis |
+| spare cells | 1% to 2% of cells, within 25 um of every port register |  |  | 1,152 and 72 ties, 1.66%, 14.2 um | 61 used | 1,152 and 72 ties, 1.66%, 13.2 um | 443 used: 37 flops, 344 logic, 62 buffers | 1,152 and 72 ties, 1.67%, 18.9 um | `fast-spare-census`, `m1-spare-census`, `cm1-spare-census`, `rf-spare-census` |
+| scan | 12 chains within 10% | 12 chains of 1,140 to 1,141 flops | 12 chains of 1,141 to 1,165 flops (spread 2.1%) | 12 chains of 1,140 to 1,141 flops | 12 chains of 1,140 to 1,141 flops | 12 chains of 1,140 to 1,141 flops | 12 chains of 1,141 to 1,154 flops (spread 1.1%) | 12 chains of 1,140 to 1,141 flops | `check-scan-final`, `check-scan-eco`, `cm1-scan`, `rf-checks` |
+| ECO reserve | 300 ps at the a-priori inputs | 399 to 431 ps | used by the scaler | 356 to 383 ps (ECO not applied) | 356 to 383 ps | 372 to 421 ps | 13.4 ps left (engine 2), the level's own figure | 358 to 393 ps | `check-eco-slack`, `cm1-eco-slack`, `rf-checks` |
+| ECO size | at most 500 cells added or moved (`scd_eco`), none (`scd_fast_m1`, `scd_compact_m1`) |  | 424 added, 0 moved |  | 0 added, 0 moved, 143 nets routed again |  | 0 added, 0 moved, 772 nets routed again |  | sign-off frozen and goals |
 | turnaround | at most 272 cycles | 266 | 266 | 266 | 266 | 266 | 266 | 266 | bench |
 | throughput | at least 7.2 Gb/s (7.8 Gb/s at 769 ps) | 7.2029 Gb/s | 7.2029 Gb/s (enable on) | 7.8023 Gb/s (goal 7.8) | 7.8023 Gb/s | 7.2029 Gb/s | 7.2029 Gb/s | 7.2029 Gb/s | bench `workload`, `scale_workload` |
 | router DRC | none | 0 | 0 | 0 | 0 | 0 | 0 | 0 | sign-off routing |
-| bench, coverage | every run passes | 12 of 12, 99.8% lines, 99.5% branches | 12 of 12, 99.8% lines, 99.5% branches | 12 of 12, 99.8% lines, 99.5% branches | 12 of 12 (patched bench), 99.8% lines, 99.5% branches | 12 of 12, 99.8% lines, 99.5% branches | 12 of 12 (patched bench), 99.8% lines, 99.5% branches | 12 of 12 (patched bench), 99.8% lines, 99.5% branches | sign-off bench, coverage |
-| mutants | caught or shown equivalent | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | 100% of all, 90.0% of control | sign-off mutants |
+| bench, coverage | every run passes | 12 of 12, 100.0% lines, 99.7% branches | 12 of 12, 100.0% lines, 99.8% branches | 12 of 12, 100.0% lines, 99.7% branches | 12 of 12 (patched bench), 100.0% lines, 99.7% branches | 12 of 12, 100.0% lines, 99.7% branches | 12 of 12 (patched bench), 100.0% lines, 99.8% branches | 12 of 12 (patched bench), 100.0% lines, 99.7% branches | sign-off bench, coverage |
+| mutants | caught or shown equivalent | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | 100.0% of all, 90.0% of control | sign-off mutants |
 
-Every own script passed on the six layouts in `release_05`: the flow and
+Every own script passed on the seven layouts of this round: the flow and
 floorplan checks, scan shift through every chain, the four-state reset check,
 clock skew and port registers at SS and FF, the ECO-point slack, the
-equivalence proofs of the six final netlists, the SLVT census, the ECO's
+equivalence proofs of the seven final netlists, the SLVT census, the ECO's
 power grid against the base's, the spare census of the speed grade and the
-derivative and the spares used by both metal-only ECOs, the derivative's
-starting utilization, die limit, pin order and strips, all 12 base runs, the
-17 runs of the functional ECO's bench, the 12 runs of the metal-only ECO's
-bench and the 18 runs of `scd_compact_m1`'s bench in both simulators, the
-cycle-exact comparison of 11 base runs with the functional ECO's enable off,
-the trace comparison of every run of the speed grade with the metal-only ECO
-(`det_ext` negated, revision 3), the trace comparison of every run of
-`scd_eco`'s RTL with `scd_compact_m1`'s and the per-engine proof of the two,
-and the scaling runs on `scd_compact_m1`'s final netlist. Each check was also
-seen to fail on a bad input kept in `tests/cases`. On `scd_rf`'s layout
-`rf_04` every own check passed (`make rf-checks`): the floorplan checks on
-the grid stage, before placement, and on the placed and routed design, the
-starting utilization and die limit, the pin order, the IR drop at placement
-with the register files' budget, the spare census, the flow check, scan
-shift, the reset check, clocks, the ECO-point slack, the equivalence proof
-of the final netlist, the SLVT census, the 13 runs of its bench in both
-simulators, the trace comparison of every run with the base RTL, and the
-proof of the bank's address control, with their bad inputs.
+derivatives and the spares used by both metal-only ECOs, the derivatives'
+starting utilization, die limits, pin order and strips, the register-file
+derivative's floorplan checks before placement and its IR drop at placement,
+all 12 base runs, the 17 runs of the functional ECO's bench, the 12 runs of
+the metal-only ECO's bench, the 18 runs of `scd_compact_m1`'s bench and the
+13 runs of `scd_rf`'s bench in both simulators, the cycle-exact comparison
+of 11 base runs with the functional ECO's enable off, the trace comparison of
+every run of the speed grade with the metal-only ECO (`det_ext` negated,
+revision 3), of `scd_eco`'s RTL with `scd_compact_m1`'s and of the base RTL
+with `scd_rf`'s, the per-engine proof of `scd_eco`'s and `scd_compact_m1`'s
+RTL, the proof of `scd_rf`'s bank address control, and the scaling runs on
+`scd_compact_m1`'s final netlist (`make signoff-own`, by its parts). Each
+check was also seen to fail on a bad input kept in `tests/cases`.
 
 ## What sign-off does not check
 
@@ -143,7 +128,7 @@ proof of the bank's address control, with their bad inputs.
 - Flat timing with the SoC was not run; the block keeps 10 ps of hold at FF for
   it.
 - The `rtl` comparison of `scd_fast` and `scd_fast_m1` lists nine registers
-  of engine 0's delay line as retimed and rests 4 and 5 of their 45,042
+  of engine 0's delay line as retimed and rests 7 and 6 of their 45,045
   compare points on random cycles; the equivalence proofs of their final
   netlists cover them (`doc/closure.rst`).
 - The base and the speed grade take every pin from `flow/pins.tcl`, the
@@ -162,9 +147,9 @@ proof of the bank's address control, with their bad inputs.
   the two RTLs (`cm1-bench-compare`, `cm1-rtl-equiv`), not by sign-off. The
   proof assumes the same power-up state in both and has no failing case of
   its own.
-- `scd_compact_m1` keeps 31.3 ps of reserve at engine 4's second a-priori
-  register, on the select path from the core reset; a further change there has
-  little room.
+- `scd_compact_m1` keeps 13.4 ps of reserve at engine 2's second a-priori
+  register, on the select path from the pass start; a further change there
+  has little room.
 - `scd_rf` is compared with the base by the project's trace comparison over
   every run of its bench and by a proof of the bank's address control
   (`rf-bench-compare`, `rf-proof`), not by sign-off. The check that no
@@ -216,8 +201,11 @@ IR drop at placement, the flow check and the equivalence proof of its final
 netlist, its spare census, its bench, the trace comparison with the base RTL,
 the proof of the bank's address control and the bad copies, and the
 command's lock, design and bench groups for `scd_rf`. Last comes the early
-sign-off of the base's placed design. It took 43 minutes (2,567 s) in a fresh clone with an empty home folder on
-this machine at commit `40f40f4`, with nothing else running, and passed.
+sign-off of the base's placed design. It took 43 minutes (2,567 s) in a
+fresh clone with an empty home folder on this machine at commit `40f40f4`,
+with nothing else running, and passed. At commit `865956d` it passed in the
+working checkout, where the layouts were already built, in 35 minutes
+(2,120 s) beside a sign-off run; it was not timed again in a fresh clone.
 Other targets:
 
 | target | what it does |
@@ -258,5 +246,5 @@ and configured in `signoff/scd.toml`, `signoff/scd_eco.toml`,
 | `doc/design_review.rst` | review findings and the tests that cover them |
 | `doc/integration.rst` | what the top level provides and gets, the levels and the spare-cell plan |
 | `doc/closure.rst` | final figures of every level, exceptions, ECO counts, spare cells |
-| `doc/release_notes.rst` | releases 1.0 to 1.4 |
+| `doc/release_notes.rst` | releases 1.0 to 1.4 and the changes since |
 | `runs/` | run table, run records and pictures |
