@@ -1,12 +1,39 @@
 Sausalito-SCD closure record
 ============================
 
-This record gives the final figures of ``scd`` and ``scd_eco`` as the
-release run ``release_01`` (``make release`` in a clean clone, at commit
-``c10ef6b``) measured them and ``release_03`` measured them again, with the
-sign-off command's extraction, 5% OCV and the specification's uncertainties.
-The speed grade and its metal-only ECO follow at the end. ``scd`` is the layout of ``route_04``, and
-``scd_eco`` the functional ECO ``eco_01`` on it.
+Seven levels of the decoder ship: the base revision ``scd``, its functional
+ECO ``scd_eco``, the speed grade ``scd_fast`` and its metal-only ECO
+``scd_fast_m1``, the compact derivative ``scd_compact`` and its metal-only
+scaling ``scd_compact_m1``, and the register-file derivative ``scd_rf``. In
+this round every level was laid out once more, for engine 0's drop of every
+forward seed of a flushed pass, for the SRAM and register-file check times
+lengthened by 10% in both modes, and with the timing ECO that pads hold to
+17 ps at the end of every layout. The base and the speed grade now take every
+pin from the file of the places that the base's pins have had in every
+release, and the derivatives place theirs in the base's order.
+
+The figures below come from the whole sign-off of each level's layout
+(``signoff run`` with ``--record``, one level after another), with the
+sign-off command's extraction, 5% OCV and the specification's uncertainties,
+unless one of the project's own checks or the layout tool is named. They are
+sign-offs of single layouts and not a release run: no ``make release`` has
+rebuilt these layouts yet. The run record *Forward seed across a flush: one
+layout round for every level* gives the runs.
+
+==================  ==============  ====================  ==============
+level               layout          made on               whole sign-off
+==================  ==============  ====================  ==============
+``scd``             ``route_07``    its own synthesis     SIGNOFF PASS
+``scd_eco``         ``eco_04``      ``route_07``          SIGNOFF PASS
+``scd_fast``        ``fast_09``     its own synthesis     SIGNOFF PASS
+``scd_fast_m1``     ``m1_03``       ``fast_09``           SIGNOFF PASS
+``scd_compact``     ``compact_05``  the base's synthesis  SIGNOFF PASS
+``scd_compact_m1``  ``cm1_08``      ``compact_05``        SIGNOFF PASS
+``scd_rf``          ``rf_05``       its own synthesis     SIGNOFF PASS
+==================  ==============  ====================  ==============
+
+Sign-off requires 0 ps of hold, and every level keeps the 10 ps at FF in both
+modes that the specification holds for the top level.
 
 Timing by mode and corner
 -------------------------
@@ -16,38 +43,57 @@ Worst slack in ps. The shift mode runs both clocks at 100 MHz.
 ============  ======  ==============  ==============  ==============  ==============
 mode          corner  ``scd`` setup   ``scd`` hold    ECO setup       ECO hold
 ============  ======  ==============  ==============  ==============  ==============
-func          SS      +30.0           +38.8           +30.0           +38.7
-func          TT      +179.7          +26.2           +180.0          +24.1
-func          FF      +217.7          +11.2           +218.0          +11.2
-shift         SS      +4693.5         +19.8           +4693.9         +38.7
-shift         TT      +4763.2         +26.2           +4763.5         +24.1
-shift         FF      +4801.2         +11.2           +4801.5         +11.2
+func          SS      +30.7           +35.0           +30.6           +35.0
+func          TT      +207.3          +26.3           +207.1          +22.4
+func          FF      +248.6          +15.0           +248.4          +13.9
+shift         SS      +4718.2         +35.0           +4717.8         +35.0
+shift         TT      +4790.8         +26.3           +4790.6         +22.4
+shift         FF      +4832.1         +15.0           +4831.9         +13.9
 ============  ======  ==============  ==============  ==============  ==============
+
+The worst setup end of both is the posterior of engine 0's soft-output unit
+(``posterior_q[8]``). The worst hold of ``scd`` at FF is a forward-metric
+write into engine 2's bank B. In ``scd_eco`` the worst hold at FF is 13.9 ps
+in both modes, from ``reg_addr[3]`` into ``u_regport.request_kind[2]``.
+
+Both clocks run in step in shift mode, so the capture of the register port's
+new ``request_payload[9]`` into ``u_scheduler.held_payload[9]`` is timed for
+hold there. The layout tool reads that capture better than sign-off does, so
+the ECO's stage pads the 14 core registers that register-port registers feed
+7 ps above its margin.
 
 Other figures
 -------------
 
-=======================================  ==============  ==============
-figure                                   ``scd``         ``scd_eco``
-=======================================  ==============  ==============
-``clk_core`` insertion, SS / FF (ps)     402 / 253       402 / 254
-``clk_reg`` insertion, SS / FF (ps)      400 / 219       401 / 219
-core skew (ps)                           28.7            29.3
-port registers from the mean (ps)        8.9             8.8
-clock slew (ps)                          24.5            25.0
-power, workload at TT (mW)               149.4           148.2
-static IR drop                           0.69%           0.69%
-utilization, routed                      59.9%           60.0%
-placed cells                             72,380          72,771
-router DRC, DRC deck, LVS                0, 0, clean     0, 0, clean
-=======================================  ==============  ==============
+============================================  ==========================  ==========================
+figure                                        ``scd``                     ``scd_eco``
+============================================  ==========================  ==========================
+``clk_core`` insertion, SS / TT / FF (ps)     414.6 / 315.9 / 260.5       415.1 / 316.3 / 260.9
+``clk_reg`` insertion, SS / TT / FF (ps)      411.5 / 291.8 / 225.8       412.6 / 292.5 / 226.3
+core skew, sign-off and own check at SS (ps)  32.1, 33.7                  32.2, 33.5
+port registers from the mean (ps)             10.5                        10.5
+clock slew at TT (ps)                         27.7                        28.7
+power, workload at TT (mW)                    149.2                       147.9
+static IR drop, VDD and VSS                   0.61%, 0.55%                0.60%, 0.54%
+utilization, routed                           59.8%                       59.9%
+cells synthesized, placed                     62,504, 71,887              62,135, 72,263
+SLVT share (own census)                       6.8%                        6.9%
+scan chains (own check)                       12 of 1,140 to 1,141 flops  12 of 1,141 to 1,165 flops
+ECO-point slack at SS (own check)             398.8 to 430.6 ps           used by the scaler
+wire length (um)                              635,623                     644,649
+router DRC, DRC deck, LVS                     0, 0, clean                 0, 0, clean
+============================================  ==========================  ==========================
+
+The port-register figure is the worst offset from the mean arrival of either
+clock in either mode. The power of ``scd_eco`` is that of its workload with the
+scaling on (``scale_workload``).
 
 Timing exceptions
 -----------------
 
-Both revisions use the same constraints. The sign-off command counts 12
-exceptions on 74 endpoints (``scd``) and 76              (``scd_eco``),
-each with its reason in the SDC. None touches the recursions.
+Both revisions use the same constraints. The sign-off command counts
+12 exceptions on 74 endpoints (``scd``) and 76 (``scd_eco``), each with its
+reason in the SDC. None touches the recursions.
 
 =========================================  =================================================
 exception                                  reason
@@ -75,391 +121,359 @@ Case analysis holds ``scan_mode`` and ``scan_en`` at 0 in ``func`` and at 1 in
 The ECO
 -------
 
+``eco_04`` is the functional ECO made on ``route_07`` by the ECO scripts.
+
 =====================================  ======
 figure                                 count
 =====================================  ======
-cells added                            435
+cells added                            424
 cells moved                            0
 cells resized                          0
-base cells removed (dead logic)        44
-nets routed again                      788
+base cells removed (dead logic)        48
+nets routed again                      692 (805 by sign-off's count)
 =====================================  ======
 
-The added cells are the copied logic of the scaler, the enable path and the
-register port, 37 new flops, buffers for slew and hold pads (run record
-``eco_01``). The frozen check keeps ports, pins, pin order, outline and the
-clock tree; its only exceptions are the 37 new flops, which are new sinks on
-existing clock leaves. The power grid equals the base's shape for shape.
+The added cells are 356 cells of logic copied from the ECO's synthesis (the
+scaler, the enable path and the register port), 37 new flops, and 31 buffers
+for slew and hold. The frozen check keeps ports, pins, pin order, outline and
+the clock tree. Its only exceptions are the 37 new flops, which are new sinks
+on existing clock leaves. The power grid equals the base's shape for shape
+(own check, 66,794 VDD and 66,112 VSS shapes).
 
 Speed grade
 -----------
 
 ``scd_fast`` is the base RTL closed with ``clk_core`` at 769 ps, with 72
-spare groups in its base layers (run ``fast_07``, the layout of commit
-``c18b09f``, whole sign-off in ``build/signoff_fast_07``). Its constraints are the base's with the period, the
-``rst_core_n`` bound and both crossing bounds at 769 ps and the SRAM check
-times lengthened by 10%, so it has the same 12 exceptions on 74 endpoints.
+spare groups in its base layers (layout ``fast_09``). Its constraints are the
+base's with the period, the ``rst_core_n`` bound and both crossing bounds at
+769 ps, so it has the same 12 exceptions on 74 endpoints. Its ports, pins,
+pin order and outline are those of ``route_07``, as the frozen check shows.
 Worst slack in ps:
 
 ============  ======  ==============  ==============
 mode          corner  setup           hold
 ============  ======  ==============  ==============
-func          SS      +21.1           +32.3
-func          TT      +160.7          +23.1
-func          FF      +216.3          +14.8
-shift         SS      +4795.6         +32.3
-shift         TT      +4820.7         +23.1
-shift         FF      +4835.7         +14.8
+func          SS      +50.5           +33.8
+func          TT      +169.2          +23.0
+func          FF      +223.1          +13.6
+shift         SS      +4815.0         +18.5
+shift         TT      +4837.5         +23.0
+shift         FF      +4850.7         +13.6
 ============  ======  ==============  ==============
 
-Its clock tree gives ``clk_core`` 423 ps of insertion at SS and 266 ps at FF,
-32.0 ps of skew at SS by the project's check, port registers within 14.7 ps
-of the mean and a clock slew of 29.1 ps. It draws 156.2 mW in the workload at
-TT with 0.64% of static IR drop, and 8.9% of its cells are SLVT. Release
-1.1's layout ``fast_05`` had +48.2 ps of setup and +14.2 ps of hold with 7,225
-delay cells. ``fast_07`` pads hold by class of end and has 4,180. Its setup
-fell by 27 ps, at the soft output's posterior and state sums, where two
-spare groups of each slot stand and where the placement is new. The run
-records ``fast.rst`` and ``fast_spares.rst`` in ``runs/`` give the runs.
+The worst setup end is a state sum of engine 0's soft-output unit, and the
+worst hold at FF a scan hop from engine 4 into engine 5's forward seed
+receiver.
+
+=======================================  ========================
+figure                                   ``fast_09``
+=======================================  ========================
+``clk_core`` insertion, SS / TT / FF     404.1 / 307.9 / 253.8 ps
+``clk_reg`` insertion, SS / TT / FF      401.4 / 282.3 / 216.9 ps
+core skew, sign-off and own check at SS  32.2 ps, 26.5 ps
+port registers from the mean             11.2 ps
+clock slew at TT                         28.4 ps
+power, workload at TT; IR drop VDD, VSS  156.8 mW; 0.54%, 0.65%
+utilization, routed                      60.4%
+cells synthesized, placed                62,731, 73,868
+SLVT share (own census)                  13.0%
+ECO-point slack at SS (own check)        355.9 to 382.5 ps
+wire length                              616,251 um
+router DRC, DRC deck, LVS                0, 0, clean
+=======================================  ========================
 
 Spare cells
 ~~~~~~~~~~~
 
-=====================================  ==============
-figure                                 ``fast_07``
-=====================================  ==============
-spare groups                           72
-spare cells, tie cells                 1,152, 72
-share of the cells                     1.66% of 73,642
-worst reach from a port register       15.9 um (limit 25 um)
-spare area                             153.3 um2
-=====================================  ==============
+================================  ==========================
+figure (own census)               ``fast_09``
+================================  ==========================
+spare groups                      72, 10 in each engine slot
+                                  and 12 in the west end
+spare cells, tie cells            1,152, 72
+share of the cells                1.66% of 73,868
+worst reach from a port register  14.2 um (limit 25 um)
+spare area                        153.3 um2
+================================  ==========================
 
-The sign-off checks needed no entry for the spare cells: the structure,
-equivalence and frozen checks pass with them unconnected, and ``[[allow]]``
-lists only the unread register-port inputs and the lock-up latch, as before.
+The register port's groups stand in the west end by a setting of the speed
+grade, as in the register-file derivative. Laid out from the new netlist, the
+register port's cells spread east of the west end, and four of its groups had
+stood in engine 0's slot (``fast_08``). The sign-off checks needed no entry
+for the spare cells: the structure, equivalence and frozen checks pass with
+them unconnected, and ``[[allow]]`` lists only the unread register-port
+inputs and the lock-up latch.
 
-Spare groups and setup
-~~~~~~~~~~~~~~~~~~~~~~
-
-The 27 ps that ``fast_07`` lost against ``fast_05`` were split later, at
-placement and global routing from ``fast_07``'s grid database, over three
-placement seeds with the groups as placed, with the soft-output groups at the
-edge of their cone, and with no groups (run record ``fast_spares.rst``). The
-open timer, run without the flow's ECO reserve on each global route, gives
-(mean of the three seeds, ps):
-
-=====================================  ===========  ==========  ==========
-worst slack by ends                    no groups    edge        as placed
-=====================================  ===========  ==========  ==========
-soft output                            +3.5         -8.5        -14.0
-forward recursion                      +30.9        +26.4       +11.4
-backward recursion                     +37.6        +31.9       +8.5
-ends under 30 ps                       37           113         233
-=====================================  ===========  ==========  ==========
-
-The soft output spreads by 19 to 33 ps between seeds of one arrangement, so
-one pair of placements cannot separate the two causes. On average the groups
-at the cone's median cost the soft output about 17 ps, some two thirds of
-``fast_07``'s loss, and the recursions 20 to 29 ps. At the cone's edge they
-cost the soft output 12 ps and the recursions about 5 ps. The rest of the
-loss is placement spread. Groups inserted before the timing-driven placement did worse in every
-seed. ``scd_fast`` keeps its groups, because the metal-only ECO was made on
-its base layers. ``scd_compact`` places its soft-output groups at the edge.
+Where the groups stand costs setup. A study on the grid database of the
+earlier layout ``fast_07`` placed the speed grade over three seeds with the
+groups as placed, with the soft-output groups at the edge of their cone, and
+with no groups (run record *Speed grade runs fast_06 onward*). At the cone's
+median the groups cost the soft output about 17 ps and the recursions 20 to
+29 ps on average, and at the cone's edge 12 ps and about 5 ps. ``scd_fast``
+keeps its soft-output groups at the median, because the metal-only ECO is
+made on its base layers, and ``scd_compact`` and ``scd_rf`` place theirs at
+the edge.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
-``scd_fast_m1`` is ``fast_07`` after the metal-only ECO ``m1_01``, made by
-the stage of commit ``cfceaf1``. It has the
-speed grade's timing to 0.1 ps, because the changed paths are not the worst:
-
-=====================================  ==============
-figure                                 ``m1_01``
-=====================================  ==============
-spare cells used                       61 (18 NAND2, 12 NOR2, 18 XOR2,
-                                       12 XNOR2, 1 OR2)
-cells added, moved, removed, resized   0, 0, 0, 0
-nets routed again                      142
-``det_ext`` setup at SS                +54.7 ps (+211.3 before)
-setup, hold (func SS, FF)              +21.1 ps, +14.8 ps
-power at TT, workload                  156.2 mW
-router DRC, DRC deck, LVS              0, 0, clean
-=====================================  ==============
-
-The frozen check keeps the base layers, pins, pin order, outline and clock
-tree against ``fast_07`` with no exception. The ``rtl`` comparison lists the
-speed grade's nine retimed registers and rests 5 of 45,042 points on random
-cycles. The run record ``fast_m1.rst`` gives the mapping and the checks.
-
-Register comparison of the speed grade
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The ``rtl`` comparison of ``scd_fast`` (run ``fast_05``, and ``release_02``
-with the same points) rests 1,248 of its 44,349 compare points on random
-cycles, against 303 in the base. Both used the base's ``[[retimed]]`` entry,
-every register of engine 0's lane control. The base's points appear again.
-They are 290 registers and 8 edge-store inputs left unpaired behind that
-entry, and the seed-use flags of the pass state (5 in the base, 6 here). The
-other 944 points are registers of every engine whose next state the
-comparison leaves undecided, and none of them is undecided in the base.
-
-=================================  ============  ============  ==============
-registers in every engine          ``scd_fast``  ``scd``       logic levels,
-                                                               base to fast
-=================================  ============  ============  ==============
-``u_forward_recursion.metrics``    395 of 768    0             20 to 14
-``u_backward_recursion.metrics``   471 of 768    0             19 to 16
-``u_soft_output.ldpc_ext``         36 of 36      0             24 to 15
-``u_soft_output.det_ext``          36 of 36      0             25 to 15
-``u_soft_output.saturated``        6 of 6        0             24 to 14
-=================================  ============  ============  ==============
-
-Synthesis moved none of these registers. Both synthesis netlists hold the
-same 13,689 registers under the same names and polarity, and the register
-record that synthesis writes with its stages is the same file for both
-(13,689 registers kept and 256 removed as unused). At 769 ps synthesis
-rebuilt the add-compare-select of both recursions and the extrinsic and
-saturation logic of the soft-output unit with fewer logic levels. The levels
-are the deepest cone of each group, counted in the two synthesis netlists.
-With the whole lane control listed, the comparison cannot settle this
-rebuilt logic within its solver limit.
-
-What the comparison cannot pair is far smaller than the entry. Run without
-any entry, the comparison fails on nine registers of engine 0's delay line, which
-differ from the RTL from matching start states although the random runs from
-reset and the equivalence check find them equal. Listing exactly those nine
-lets the comparison pair everything else and prove the metrics, while
-leaving out the three ``stage_valid`` bits fails. The runs below are
-``rtl``-only runs on the layout of ``fast_05``:
-
-=======================================  =======  ===========================
-``[[retimed]]`` registers                result   points on random cycles
-=======================================  =======  ===========================
-all of engine 0's lane control           pass     1,248 of 44,349
-none                                     fail     9 registers differ, 1
-                                                  netlist register unpaired
-the nine registers of engine 0's line    pass     4 of 45,042
-the six decoded pulses of the nine       fail     197 registers and 5
-                                                  edge-store inputs differ
-lane control and the undecided groups    pass     1,282 of 44,997
-=======================================  =======  ===========================
-
-The nine registers are ``apply_arm``, ``apply_config``, ``apply_flush``,
-``apply_push``, ``own_clear``, ``own_read`` and ``stage_valid[2]``,
-``stage_valid[3]`` and ``stage_valid[5]`` of
-``g_engine[0].u_engine.u_lane_control``. With them listed, 13,785 of 13,789
-registers and all 3,882 macro inputs are proved, and the four points left
-are forward-metric bits of engines 0 and 2. Listing the undecided groups
-instead only makes the registers that they feed (the stored metrics
-``alpha`` and ``beta`` and the ``soft_*`` outputs) undecided in their place.
-
-The equivalence check proves the final netlist of ``fast_05`` equal to the
-RTL with registers not paired one to one (``make fast-checks``, and again in
-``release_02``), and the sign-off command's ``equiv`` proves all 13,731
-registers of that netlist equal to the synthesis netlist. These proofs cover
-the points that rest on random cycles.
-
-``scd_fast`` now lists exactly the nine registers under ``[[retimed]]``. On
-the layout of ``fast_07`` the comparison passes with 4 of 45,042 points on
-random cycles, forward-metric bits of engines 0 and 2 (run
-``build/signoff_fast_07_rtl``).
-
-Release 1.3 narrows the entries of ``scd`` and ``scd_eco`` the same way. Their
-designs and figures do not change. The ``rtl`` and ``equiv`` checks were run
-alone on the released layouts (``--only rtl,equiv``, in
-``build/signoff_rtl_*``):
-
-====================  =======================================  ======  ====================
-level                 ``[[retimed]]`` registers                result  points on random
-                                                                       cycles
-====================  =======================================  ======  ====================
-``scd``               engine 0's lane control (release 1.2)    pass    303 of 44,349
-``scd``               the nine registers                       pass    0 of 45,042
-``scd_eco``           engine 0's lane control and every         pass    304 of 44,499
-                      engine's bit-9 stages (release 1.2)
-``scd_eco``           the nine registers                       fail    13 unproved, 5
-                                                                       registers differ
-``scd_eco``           the nine and engine 0's bit-9 stages     fail    15 unproved
-``scd_eco``           the nine and every engine's bit-9        pass    0 of 45,198
-                      stages
-====================  =======================================  ======  ====================
-
-With the nine alone, ``scd_eco`` fails at engine 0's ``payload_scale`` and
-``stage_scale`` bits and ``command_pass[9]``, and with engine 0's stages
-added at engine 1's ``stage_scale[4]``, as in release 1.1. ``equiv`` passed
-in every run. The compact derivative lays out the base's netlist and lists
-the same nine registers, with no point on random cycles either.
-
-Compact derivative
-------------------
-
-``scd_compact`` is the base's synthesized netlist at 833 ps in the 68%
-outline (run ``compact_04``, whole sign-off in ``build/signoff_compact_04``,
-run record ``compact.rst``; ``release_04`` rebuilt it to the same final
-database and passed with the same recorded figures). Its constraints are the base's, so it has the
-same 12 exceptions on 74 endpoints and no exception on the recursions.
-Worst slack in ps:
+``scd_fast_m1`` is ``fast_09`` after the metal-only ECO ``m1_03``, made by the
+same stage on the new speed-grade layout. Worst slack in ps:
 
 ============  ======  ==============  ==============
 mode          corner  setup           hold
 ============  ======  ==============  ==============
-func          SS      +22.7           +30.6
-func          TT      +248.1          +23.5
-func          FF      +298.5          +14.8
-shift         SS      +4814.4         +30.6
-shift         TT      +4841.6         +23.5
-shift         FF      +4857.0         +14.8
+func          SS      +50.5           +33.8
+func          TT      +169.2          +23.0
+func          FF      +222.5          +13.6
+shift         SS      +4815.1         +18.5
+shift         TT      +4837.5         +23.0
+shift         FF      +4850.7         +13.6
 ============  ======  ==============  ==============
 
-=====================================  ==============================
-figure                                 ``compact_04``
-=====================================  ==============================
-die, core                              518.184 x 98.01 um (50,787.2 um2),
-                                       513.864 x 93.15 um
-starting utilization, routed           68.01%, 69.7%
-standard-cell area, cells placed       10,910.1 um2, 73,590
-spare cells, ties                      1,152, 72 (1.66%), worst reach
-                                       within 25 um
-``clk_core`` insertion SS, TT, FF      376, 286, 235 ps
-skew (sign-off, own check at SS)       36.6 ps, 38.4 ps
-port registers from the mean           15.4 ps
-power at TT, workload; IR drop         150.1 mW; 0.45%
-ECO-point slack                        375 to 434 ps
-wire length                            640,930 um
-router DRC, DRC deck, LVS              0, 0, clean
-=====================================  ==============================
+=======================================  =================================
+figure                                   ``m1_03``
+=======================================  =================================
+spare cells used                         61 (18 NAND2, 12 NOR2, 18 XOR2,
+                                         12 XNOR2, 1 OR2)
+cells added, moved, removed, resized     0, 0, 0, 0
+nets routed again                        143 (144 by sign-off's count)
+worst ``det_ext`` setup at SS            +114.9 ps (layout tool: +68.7 ps,
+                                         +198.6 ps before the change)
+``clk_core`` insertion, SS / TT / FF     404.1 / 307.9 / 253.9 ps
+port registers from the mean             11.0 ps
+power, workload at TT; IR drop VDD, VSS  156.8 mW; 0.54%, 0.65%
+router DRC, DRC deck, LVS                0, 0, clean
+=======================================  =================================
 
-The shorter outline costs 7.3 ps of setup against the base (+30.0 ps) on the
-same netlist, and its limiting ends stay the soft output's state sums and
-posterior and the backward recursion. The slots' density rose from 42-51% to
-59-63%, without overflow on the global routes.
+The frozen check keeps the ports, the base layers, the pins, the pin order,
+the outline and the clock tree of ``fast_09`` with no exception. The change's
+paths are not the worst, so the level's setup and hold equal the speed grade's
+within 0.6 ps. The project's own checks on ``m1_03`` (``make m1-checks``)
+passed on the layout: the flow check, the census of the spares in use, the
+equivalence proof of the final netlist, scan, reset, clocks, the ECO-point
+slack and the SLVT census, and the trace comparison of 24 runs with
+``scd_fast`` in both simulators. The layout stage also refused its bad input,
+a spare moved to a far group.
+
+Register comparison
+~~~~~~~~~~~~~~~~~~~
+
+Synthesis rebuilt the logic of nine registers of engine 0's command delay line
+so that they match the RTL only in states reachable from reset: ``apply_arm``,
+``apply_config``, ``apply_flush``, ``apply_push``, ``own_clear``, ``own_read``
+and ``stage_valid[2]``, ``stage_valid[3]`` and ``stage_valid[5]`` of
+``g_engine[0].u_engine.u_lane_control``. Every level lists exactly these under
+``[[retimed]]`` in its sign-off configuration, and ``scd_eco`` also the bit-9
+stages of every engine's patched line (``stage_scale``, ``command_pass[9]``
+and ``payload_scale``). The ``rtl`` comparison of the whole sign-offs gives:
+
+==================  ======================  ==============  =======================  ======
+level               registers' next states  macro inputs    points on random cycles  result
+==================  ======================  ==============  =======================  ======
+``scd``             13,790 of 13,790        3,882 of 3,882  none                     pass
+``scd_eco``         13,842 of 13,842        3,882 of 3,882  none                     pass
+``scd_fast``        13,783 of 13,790        3,882 of 3,882  7 of 45,045              pass
+``scd_fast_m1``     13,784 of 13,790        3,882 of 3,882  6 of 45,045              pass
+``scd_compact``     13,790 of 13,790        3,882 of 3,882  none                     pass
+``scd_compact_m1``  13,842 of 13,842        3,882 of 3,882  none                     pass
+``scd_rf``          13,772 of 13,772        3,858 of 3,858  none                     pass
+==================  ======================  ==============  =======================  ======
+
+Every level proves all 117 outputs. In ``scd_fast`` the 7 points on random
+cycles are forward-metric registers of engines 0, 1, 4 and 5, and 64 random
+runs of 20,000 cycles found no difference. In ``scd_fast_m1`` the 6 points on
+random cycles are forward-metric registers of engines 0, 1, 4 and 5, and 64
+random runs of 20,000 cycles found no difference. The project's equivalence
+check proves each final netlist equal to its RTL with registers not paired one
+to one, which covers the points on random cycles, and the command's ``equiv``
+proves every register of each final netlist equal to its synthesis netlist.
+
+The nine registers were found by ``rtl``-only runs on the layout of
+``fast_05`` and taken into ``scd`` and ``scd_eco`` in release 1.3. With no
+entry the comparison fails on exactly these nine, and with engine 0's whole
+lane control listed it left 1,248 of 44,349 points on random cycles on
+``fast_05`` and 303 on ``route_04``. With the nine alone, ``scd_eco`` failed
+at engine 0's ``payload_scale`` and ``stage_scale`` bits and
+``command_pass[9]``, so its entry also lists the bit-9 stages.
+
+Compact derivative
+------------------
+
+``scd_compact`` is the base's synthesized netlist at 833 ps in the 68% outline
+(layout ``compact_05``). Its constraints are the base's, so it has the same 12
+exceptions on 74 endpoints and no exception on the recursions. Worst slack in
+ps:
+
+============  ======  ==============  ==============
+mode          corner  setup           hold
+============  ======  ==============  ==============
+func          SS      +23.2           +37.2
+func          TT      +247.6          +24.9
+func          FF      +291.6          +13.5
+shift         SS      +4826.9         +24.8
+shift         TT      +4847.9         +24.9
+shift         FF      +4859.9         +13.5
+============  ======  ==============  ==============
+
+========================================  ============================
+figure                                    ``compact_05``
+========================================  ============================
+die, core                                 518.184 x 98.01 um (50,787.2
+                                          um2), 513.864 x 93.15 um
+starting utilization (own check), routed  67.95%, 69.6%
+standard-cell area, cells placed          10,885.5 um2, 73,701
+spare cells, ties (own census)            1,152, 72 (1.66% of 73,701),
+                                          worst reach 13.2 um
+``clk_core`` insertion, SS / TT / FF      378.6 / 286.8 / 235.4 ps
+core skew, sign-off and own check at SS   32.2 ps, 31.9 ps
+port registers from the mean              14.0 ps
+power, workload at TT; IR drop VDD, VSS   148.9 mW; 0.44%, 0.45%
+SLVT share (own census)                   8.0%
+ECO-point slack at SS (own check)         372.3 to 420.9 ps
+wire length                               645,415 um
+router DRC, DRC deck, LVS                 0, 0, clean
+========================================  ============================
+
+On the same netlist the shorter outline keeps 7.5 ps less setup at SS than the
+base (+30.7 ps). Its worst setup end is a forward-recursion metric of engine
+5, fed from the seed select ``forward_from_seed``, and its worst hold at FF a
+scan hop from engine 1's soft-output unit into its edge-store control.
 
 Metal-only scaling on the compact derivative
 --------------------------------------------
 
 ``scd_compact_m1`` is the variant RTL made on the routed database of
-``scd_compact`` with its spares and wiring alone (run ``cm1_06``, whole
-sign-off in ``build/signoff_cm1_whole``, run record ``compact_m1.rst``;
-``release_05`` rebuilt it to the same final database and passed with the same
-recorded figures). No cell was added, moved, removed or resized; 442 spares are used (356 logic,
-37 flops, 49 buffers for reach and hold). Worst slack in ps:
+``scd_compact`` with its spares and wiring alone (layout ``cm1_08``). Sign-off
+counts 0 cells added, moved, removed or resized. 443 spares are used: 344 for
+logic, 37 flops, 37 buffers for reach and 25 for hold. Worst slack in ps:
 
 ============  ======  ==============  ==============
 mode          corner  setup           hold
 ============  ======  ==============  ==============
-func          SS      +22.7           +30.6
-func          TT      +239.9          +23.5
-func          FF      +299.2          +14.9
-shift         SS      +4817.1         +30.6
-shift         TT      +4843.0         +23.5
-shift         FF      +4858.0         +14.9
+func          SS      +11.6           +37.2
+func          TT      +235.9          +24.9
+func          FF      +291.5          +13.6
+shift         SS      +4828.7         +23.3
+shift         TT      +4849.1         +24.9
+shift         FF      +4860.7         +13.3
 ============  ======  ==============  ==============
 
-=====================================  ==============================
-figure                                 ``cm1_06``
-=====================================  ==============================
-changed paths, setup SS (layout tool)  +31.8 ps (+219.4 before)
-reserve left at the second a-priori    31.3 ps (engine 4), 97.6 to
-register                               142.5 ps in the others
-nets routed again                      779 (924 by sign-off's count)
-registers                              13,726 (13,689 + 37)
-``clk_core`` insertion SS, TT, FF      377, 287, 236 ps
-skew (sign-off)                        36.5 ps
-port registers from the mean           15.4 ps
-power at TT, workload; IR drop         148.9 mW; 0.45%
-wire length                            656,347 um
-router DRC, DRC deck, LVS              0, 0, clean
-=====================================  ==============================
+===================================================  =============================
+figure                                               ``cm1_08``
+===================================================  =============================
+changed paths, setup SS (layout tool)                +13.9 ps (+510.4 before)
+changed paths, hold FF func, shift (layout tool)     +21.6 ps, +21.6 ps
+reserve at the second a-priori register (own check)  13.4 ps (engine 2), 19.0 to
+                                                     243.7 ps in the others
+nets routed again                                    772 (920 by sign-off's count)
+registers                                            13,727 (13,690 + 37)
+scan chains (own check)                              12 of 1,141 to 1,154 flops
+``clk_core`` insertion, SS / TT / FF                 379.0 / 287.1 / 235.7 ps
+core skew, sign-off and own check at SS              32.1 ps, 32.0 ps
+port registers from the mean                         13.8 ps
+power, scaling workload at TT; IR drop               147.8 mW; 0.43%, 0.45%
+SLVT share (own census)                              8.0%
+wire length                                          663,146 um
+router DRC, DRC deck, LVS                            0, 0, clean
+===================================================  =============================
 
-The worst setup and hold ends are the derivative's (setup +22.7 ps and hold
-+14.9 ps against +22.7 and +14.8), so the change costs the block no margin.
-Its own worst paths are the select paths into the scaler's mux, from the
-core reset and the pass start through ``scale_next``.
+The level's worst setup end is one of the change's own paths, from engine 2's
+window-start register ``det_start_in`` through the pass start into the
+scaler's mux and ``apri_second[0]``: +11.6 ps at SS (+13.9 ps in the layout
+tool), against the derivative's +23.2 ps. Its worst hold at FF in function
+mode is on the derivative's path (+13.6 ps, against +13.5 ps).
 
-The ``rtl`` comparison lists the same nine registers of engine 0 as
-``scd_compact`` under ``[[retimed]]``, since the level's synthesis moved no
-other register. It proves every point and rests none on random cycles, before
-the change (``compact_04``: 13,789 registers' next states) and after it
-(``cm1_06``: 13,841, the 37 new registers and the changed ones included). The
-project's equivalence proof of the final netlist takes the used flops by the
-names of their registers (``--rename``), and the variant is proved equal to
-the functional ECO's RTL engine by engine (``cm1-rtl-equiv``).
+The worst hold at FF in shift mode, +13.3 ps, is the capture of the register
+port's new ``request_payload[9]`` (``spare_s_n3_flop``) into the scheduler's
+``held_payload[9]`` (``spare_s_n5_flop``). Its data pass two spare buffers in
+series, because sign-off puts the capture clock on that west leaf later than
+the layout tool does, and a capture from another clock gets no reconvergence
+credit. The frozen check keeps the ports, the base layers, the pins, the pin
+order, the outline and the clock tree of ``compact_05``, with the 37 used
+spare flops as its only exceptions.
+
+The project's own checks on ``cm1_08`` (``make cm1-checks``) passed: the
+census of the spares in use and their clock leaves, the list of frozen
+exceptions, the scan shift through every chain, the equivalence proof of the
+final netlist with the used flops taken by their registers' names, the
+scaling runs on the final netlist, the reset and clock checks, the trace
+comparison of 36 runs with ``scd_eco``'s RTL in both simulators and the proof
+of the variant against that RTL engine by engine.
 
 Register-file derivative
 ------------------------
 
 ``scd_rf`` is the level's own synthesis of the base RTL with one two-port
-forward bank per engine, at 833 ps in an outline of 461.16 by 98.01 um (run
-``rf_04``, whole sign-off in ``build/signoff_rf_05``, run record ``rf.rst``,
-excerpts in ``signoff_rf_04.rst``). Its constraints are the base's with the
-register files derated by 10% like the SRAMs (``rf/memory_derate.sdc``), so
-it has the same 12 exceptions on 74 endpoints and no exception on the
-recursions. Worst slack in ps:
+forward bank per engine, at 833 ps in an outline of 461.16 by 98.01 um (layout
+``rf_05``). Its constraints are the base's with the register files derated
+like the SRAMs (``rf/memory_derate.sdc``), so it has the same 12 exceptions on
+74 endpoints and no exception on the recursions. Worst slack in ps:
 
 ============  ======  ==============  ==============
 mode          corner  setup           hold
 ============  ======  ==============  ==============
-func          SS      +48.1           +39.1
-func          TT      +228.6          +25.2
-func          FF      +283.8          +14.9
-shift         SS      +4831.8         +25.4
-shift         TT      +4857.0         +25.2
-shift         FF      +4871.9         +14.9
+func          SS      +34.3           +36.8
+func          TT      +209.3          +23.4
+func          FF      +272.3          +14.1
+shift         SS      +4634.2         +36.8
+shift         TT      +4835.5         +23.4
+shift         FF      +4854.9         +14.1
 ============  ======  ==============  ==============
 
-=====================================  ==============================
-figure                                 ``rf_04``
-=====================================  ==============================
-die, core                              461.16 x 98.01 um (45,198.3 um2),
-                                       456.84 x 93.15 um
-starting utilization, routed           63.92%, 65.8%
-macros                                 30 (16,920.8 um2)
-standard-cell area, cells placed       10,784.2 um2, 72,710
-spare cells, ties                      1,152, 72 (1.68%), every port
-                                       register within 25 um
-``clk_core`` insertion SS, TT, FF      373, 282, 231 ps
-skew (sign-off, own check at SS)       27.2 ps, 30.7 ps
-port registers from the mean           18.6 ps
-power at TT, workload; IR drop         147.2 mW (106.4 mW in the
-                                       macros); 0.78%
-IR drop at placement (own check, SS)   1.72% VDD, 1.55% VSS; 0.86% over
-                                       the register files
-ECO-point slack                        406.8 to 436.5 ps
-wire length                            618,479 um
-router DRC, DRC deck, LVS              0, 0, clean
-=====================================  ==============================
+========================================  ===============================
+figure                                    ``rf_05``
+========================================  ===============================
+die, core                                 461.16 x 98.01 um (45,198.3
+                                          um2), 456.84 x 93.15 um
+starting utilization (own check), routed  63.89%, 65.9%
+macros                                    30 (16,920.8 um2)
+standard-cell area, cells placed          10,827.6 um2, 73,399
+spare cells, ties (own census)            1,152, 72 (1.67% of 73,399),
+                                          worst reach 18.9 um
+``clk_core`` insertion, SS / TT / FF      363.5 / 275.0 / 225.4 ps
+core skew, sign-off and own check at SS   32.2 ps, 25.8 ps
+port registers from the mean              10.9 ps
+power, workload at TT; IR drop VDD, VSS   147.1 mW (106.4 mW
+                                          in the macros); 0.77%, 0.78%
+IR drop at placement (own check, SS)      2.01% VDD, 2.02% VSS; 0.94% and
+                                          0.97% over the register files
+SLVT share (own census)                   6.8%
+ECO-point slack at SS (own check)         357.8 to 393.4 ps
+wire length                               607,507 um
+router DRC, DRC deck, LVS                 0, 0, clean
+========================================  ===============================
 
-The ``rtl`` comparison lists the base's nine registers of engine 0's command
-delay line under ``[[retimed]]``, since the level's synthesis moved no other
-register, and proves every point: 13,771 registers' next states, 117
-outputs and 3,858 macro inputs. Listing engine 0's command valid as well,
-which the synthesis of ``rf_02`` had joined to the scheduler's equal command
-register, left 195 registers unproved in ``rf_03``. The project's
-equivalence proof of the final netlist passed in 12 s.
+The project's own checks passed on ``rf_05`` (``make rf-checks``): the 13 runs
+of the derivative's bench in both simulators, the trace comparison of 26 runs
+with ``scd`` at every port in every cycle, the proof of the bank's address
+control and of the lane protocol in every engine, the floorplan, scan, clock,
+census and IR checks, and the equivalence proof of the final netlist. Each was
+also seen to fail on its bad inputs.
 
-The derivative has 25.4 ps more setup than the compact derivative (+22.7 ps)
-in a die 11% smaller. Its slots fill their free rows at 47 to 54% against 59
-to 63%.
+The derivative keeps 11.1 ps more setup than the compact derivative (+23.2 ps)
+in a die 11% smaller.
 
 What sign-off did not check
 ---------------------------
 
-- DRC ran on 122 of the 610 windows of 10 um, a fifth of the die, as the
-  sign-off command samples a die of this size.
-- The SRAMs are black boxes in the GDS (the kit ships no layout for them), and
-  DRC and LVS take them by their LEF pins. LVS traces metal and vias to the
-  cells' pins, since the kit has no LVS deck.
-- Power, IR drop and timing through the SRAMs rest on typical-only views, so
-  they are estimates; timing derates the SRAMs by 10%.
+- DRC ran on a fifth of each die's windows of 10 um, as the sign-off command
+  samples a die of this size: 122 of 610 in the four levels of the base's
+  outline, 104 of 520 in both compact levels and 94 of 470 in ``scd_rf``.
+- The SRAMs and register files are black boxes in the GDS (the kit ships no
+  layout for them), and DRC and LVS take them by their LEF pins. LVS traces
+  metal and vias to the cells' pins, since the kit has no LVS deck.
+- Power, IR drop and timing through the SRAMs and register files rest on
+  typical-only views, so they are estimates. Timing derates their delays by
+  10% and lengthens their setup and hold times by 10% in both modes.
 - The kit has no antenna rules, and one set of RC rules serves every corner.
-- The ``rtl`` comparison lists nine registers of engine 0's command delay
-  line as retimed in every level, and in ``scd_eco`` the bit-9 stages of
-  every engine's line too. The equivalence check and the command's ``equiv``
-  prove those registers. With these lists no compare point of ``scd``,
-  ``scd_eco`` or ``scd_compact`` rests on random cycles.
-- The ``rtl`` comparison of ``scd_fast`` lists nine registers of engine 0's
-  delay line as retimed and rests 4 of its 45,042 compare points on random
-  cycles. The equivalence proof of its final netlist covers them.
+- The ``rtl`` comparison lists nine registers of engine 0's command delay line
+  as retimed in every level, and in ``scd_eco`` the bit-9 stages of every
+  engine's line too. The equivalence check proves those registers. No compare
+  point rests on random cycles in ``scd``, ``scd_eco``, ``scd_compact``,
+  ``scd_compact_m1`` and ``scd_rf``. In ``scd_fast`` and ``scd_fast_m1`` a few
+  points rest on random cycles, which the equivalence proof of the final
+  netlist covers.
 - The crossings check does not judge pulse width, data stability or reset
-  domains; the testbench covers the handshakes and resets.
+  domains, and does not search the shift mode. The testbench covers the
+  handshakes and resets.

@@ -71,20 +71,40 @@ port and six over the rest of the west end. A group holds an inverter, a
 buffer, two NAND2, two NOR2, an AND2, an OR2, two XOR2, two XNOR2, an AOI21,
 an OAI21, an AO22 that serves as a 2:1 mux, and a scan flop, with one tie cell
 that holds every input low. Every port register has a group of each kind
-within 25 um. ``scd_fast_m1`` uses 61 of the 1,152 spare cells: ten from the
-two nearest north groups of each lane and one OR2 at the register port, so
-1,091 are free for the next change.
+within 25 um (14.2 um at worst in ``fast_09``). ``scd_fast_m1`` uses 61 of the
+1,152 spare cells: ten in each engine slot (three NAND2, two NOR2, three XOR2
+and two XNOR2) and one OR2 in the west end, so 1,091 are free for the next
+change.
 
 A later change follows ``scd_fast_m1``: patch the RTL and bench on a copy,
 synthesize the patched RTL, map the difference onto the nearest free spares
 with the ECO script, and route only the changed nets with every cell locked.
-The negation took about 150 ps of the detector output budget at 769 ps, and a
-port path that passes four spare gates of two groups costs about that much
-(run ``m1_01``). A change that needs a register must use a spare flop: hang
-its clock pin on the nearest leaf net, join it to the nearest scan chain
-between two flops of the same leaf, list it as an exception of the frozen
-check, and check the skew and the port registers' 35 ps window again. The
-specification's section *Spare cells and a metal-only ECO* gives the rules.
+The negation took about 130 ps of the detector output budget at 769 ps: the
+worst ``det_ext`` path went from +198.6 to +68.7 ps in the layout tool (run
+``m1_03``), and sign-off reads +114.9 ps on it. A change that needs a register
+must use a spare flop: hang its clock pin on the nearest leaf net, join it to
+the nearest scan chain between two flops of the same leaf, list it as an
+exception of the frozen check, and check the skew and the port registers' 35
+ps window again. The specification's section *Spare cells and a metal-only
+ECO* gives the rules.
+
+The a-priori scaling needs setup slack behind the a-priori input registers.
+The project's slack check, on each level's final layout at SS, gives the
+worst slack from the a-priori registers over the six engines:
+
+====================  ====================================================
+level                 slack behind the a-priori registers
+====================  ====================================================
+``scd``               398.8 to 430.6 ps
+``scd_fast``          355.9 to 382.5 ps, the same on ``scd_fast_m1``
+``scd_compact``       372.3 to 420.9 ps
+``scd_compact_m1``    the scaling is in: 13.4 ps of reserve left at the
+                      second a-priori register (engine 2), 19.0 to
+                      243.7 ps in the other engines
+``scd_rf``            357.8 to 393.4 ps
+====================  ====================================================
+
+In ``scd_eco`` the functional ECO has used this slack.
 
 Views
 -----
@@ -138,58 +158,30 @@ pitch of 82.944 um. Take the new SoC's detector and LDPC lanes at that pitch.
 The west-edge pins stand where the base has them, on M4 with the same die
 height. Each lane's 15 pins stand on M5 as a group, 0.096 um apart, in the
 base's order within the lane (``compact/base_pin_order.tcl`` lists it). Pin
-centres of the final layout ``compact_04``, in um from the die's west edge:
+centres of the final layout ``compact_05``, in um from the die's west edge:
 
 ====  ========================  ========================
 lane  north (``det_*``)         south (``ldpc_*``)
 ====  ========================  ========================
-0     72.108 to 73.452          70.956 to 72.300
-1     153.420 to 154.764        152.364 to 153.708
-2     237.900 to 239.244        235.980 to 237.324
-3     321.228 to 322.572        320.076 to 321.420
-4     402.444 to 403.788        403.020 to 404.364
-5     487.212 to 488.556        484.428 to 485.772
+0     71.532 to 72.876          70.092 to 71.436
+1     153.804 to 155.148        153.036 to 154.380
+2     238.476 to 239.820        236.844 to 238.188
+3     322.668 to 324.012        321.420 to 322.764
+4     402.156 to 403.500        401.868 to 403.212
+5     486.348 to 487.692        485.100 to 486.444
 ====  ========================  ========================
 
-The north pins of a lane may stand anywhere in its north strip, from
-``x0 + 35.52`` to ``x0 + 63.93`` um, and the south pins in its south east
-strip, from ``x0 + 50.75`` to ``x0 + 63.93`` um, if a later layout moves
-them. Its whole sign-off gives:
-
-=====================================  ==========  ==========  ==========
-figure                                 SS          TT          FF
-=====================================  ==========  ==========  ==========
-``clk_core`` mean insertion delay      376 ps      286 ps      235 ps
-``clk_reg`` mean insertion delay       384 ps      270 ps      208 ps
-=====================================  ==========  ==========  ==========
-
-The port registers of both clocks are clocked at most 15.4 ps from their
-clock's mean arrival, at the worst corner. The worst hold at FF is 14.8 ps
-inside the block by sign-off. The open timer, timing the final layout at FF
-alone with the input delays at 0 ps, read 24.9 ps from a register-port input,
-21.0 ps from a detector input, 19.7 ps from an LDPC input, 31.1 ps from a scan
-input and 58.4 ps to an output. The derivative draws 150.1 mW in the workload
-at TT, with 0.45% of static IR drop.
+Each group stands up to 1.44 um from where the earlier layout ``compact_04``
+had it. The north pins of a lane may stand anywhere in its north strip, from ``x0 + 35.52`` to
+``x0 + 63.93`` um, and the south pins in its south east strip, from
+``x0 + 50.75`` to ``x0 + 63.93`` um, if a later layout moves them. Its clock,
+hold and power figures are in the sections below.
 
 ``scd_compact_m1`` has the derivative's outline, pins and clock tree, with 37
 new sinks on existing leaves: 35 spare flops on ``clk_core`` leaves and 2 on
-``clk_reg`` leaves, none behind a clock gate. Its whole sign-off (``cm1_06``)
-gives:
-
-=====================================  ==========  ==========  ==========
-figure                                 SS          TT          FF
-=====================================  ==========  ==========  ==========
-``clk_core`` mean insertion delay      377 ps      287 ps      236 ps
-``clk_reg`` mean insertion delay       387 ps      273 ps      210 ps
-=====================================  ==========  ==========  ==========
-
-The port registers of both clocks are clocked at most 15.4 ps from their
-clock's mean arrival with the new sinks, and the core skew is 36.5 ps. The
-worst hold at FF is 14.9 ps inside the block. It draws 148.9 mW in the
-workload at TT, with 0.45% of static IR drop. Of its spare cells, 442 are
-used and 782 stay free (``runs/compact_m1.rst`` lists the used ones by kind
-and slot), and 31.3 ps of setup reserve is left at engine 4's second
-a-priori register for a later change.
+``clk_reg`` leaves, none behind a clock gate. Of its 1,152 spare logic cells
+and flops, 443 are used and 709 stay free. The run record of the metal-only
+scaling lists the used ones by kind and slot.
 
 Register-file derivative
 ------------------------
@@ -205,13 +197,13 @@ description, section *Memories*).
 
 The west-edge pins stand where the base has them, on M4 with the same die
 height. Each lane's 15 pins stand on M5 as a group, 0.096 um apart, in the
-base's order within the lane. Pin centres of the final layout ``rf_04``, in
+base's order within the lane. Pin centres of the final layout ``rf_05``, in
 um from the die's west edge:
 
 ====  ========================  ========================
 lane  north (``det_*``)         south (``ldpc_*``)
 ====  ========================  ========================
-0     64.140 to 65.484          63.084 to 64.428
+0     61.932 to 63.276          61.548 to 62.892
 1     137.580 to 138.924        136.716 to 138.060
 2     211.020 to 212.364        210.156 to 211.500
 3     284.460 to 285.804        283.596 to 284.940
@@ -219,34 +211,22 @@ lane  north (``det_*``)         south (``ldpc_*``)
 5     431.340 to 432.684        430.476 to 431.820
 ====  ========================  ========================
 
-The north groups repeat at the slot pitch exactly (``x0 + 45.78`` um), and
-the south groups too (``x0 + 44.916`` um) except lane 0's, which the pin
-placer put 0.192 um further west. If a later layout moves them, the north
-pins of a lane may stand anywhere from ``x0 + 35.52`` to ``x0 + 47.194`` um,
-over the north strip, and the south pins from ``x0 + 34.66`` to
-``x0 + 46.33`` um, over the south east strip. Its whole sign-off gives:
-
-=====================================  ==========  ==========  ==========
-figure                                 SS          TT          FF
-=====================================  ==========  ==========  ==========
-``clk_core`` mean insertion delay      373 ps      282 ps      231 ps
-``clk_reg`` mean insertion delay       369 ps      260 ps      200 ps
-=====================================  ==========  ==========  ==========
-
-The port registers of both clocks are clocked at most 18.6 ps from their
-clock's mean arrival, at the worst corner, and the core skew is 27.2 ps. The
-worst hold at FF is 14.9 ps inside the block. It draws 147.2 mW in the
-workload at TT, 106.4 mW of it in the macros as their views and budgets give
-it, with 0.78% of static IR drop.
+The north groups of lanes 1 to 5 repeat at the slot pitch exactly
+(``x0 + 45.78`` um), and their south groups too (``x0 + 44.916`` um). The pin
+placer put lane 0's north group 2.208 um and its south group 1.728 um further
+west. If a later layout moves them, the north pins of a lane may stand
+anywhere from ``x0 + 35.52`` to ``x0 + 47.194`` um, over the north strip, and
+the south pins from ``x0 + 34.66`` to ``x0 + 46.33`` um, over the south east
+strip.
 
 Its IR budget per macro differs from the other levels': each of the 12
 register files counts 1.6 mW, because it writes and reads in the same cycle
 while a window is in flight, so the forward metrics keep their 19.2 mW in
 all. The 256x32 buffers count 0.6 mW and the edge stores 1.5 mW as before.
 Over a register file, which is 8.36 um wide, two VDD and two VSS M5 straps
-reach its M4 supply bars, and the project's own IR run at placement read
-0.86% of drop over the register files against 1.72% for the whole grid at the
-slow corner.
+reach its M4 supply bars. The project's own IR run at placement, with every
+macro at its budget (203.0 mW in all), read a worst drop of 2.01% on VDD and
+2.02% on VSS at the slow corner, and 0.94% and 0.97% over the register files.
 
 Supplies
 --------
@@ -256,66 +236,103 @@ Connect them from M8 at the top level. The block's signals stay at M7 and
 below, so M8 and M9 above the block are free for the top level's grid. The
 block's own static IR drop is judged by the sign-off command against 3% of
 the supply, assuming 0.8 mW per 128x64, 1.5 mW per 64x256 and 0.6 mW per
-256x32 macro, and in ``scd_rf`` 1.6 mW per register file. Drops at the two levels add, so budget the top level's share
-of the drop with the block's measured figure.
+256x32 macro, and in ``scd_rf`` 1.6 mW per register file. Drops at the two
+levels add, so budget the top level's share of the drop with the block's
+measured figure. The whole sign-offs give, with the workload at TT (the
+scaling on in ``scd_eco`` and ``scd_compact_m1``):
+
+====================  ============  ==============  ==================
+level                 power (mW)    in macros (mW)  IR drop VDD, VSS
+====================  ============  ==============  ==================
+``scd``               149.2         108.3           0.61%, 0.55%
+``scd_eco``           147.9         107.1           0.60%, 0.54%
+``scd_fast``          156.8         112.2           0.54%, 0.65%
+``scd_fast_m1``       156.8         112.2           0.54%, 0.65%
+``scd_compact``       148.9         108.4           0.44%, 0.45%
+``scd_compact_m1``    147.8         107.2           0.43%, 0.45%
+``scd_rf``            147.1         106.4           0.77%, 0.78%
+====================  ============  ==============  ==================
+
+Power and IR drop rest on typical-only views of the SRAMs and register files,
+so they are estimates.
 
 Clocks and resets
 -----------------
 
-``clk_core`` (1.2 GHz, 1.3 GHz in ``scd_fast``) and ``clk_reg`` (150 MHz) are asynchronous to each
-other and both enter at the west edge. They are driven by the top level's
-clock buffers (BUFx8). The port budgets count from the block's mean clock
-arrival, which the timing models carry as clock-tree delay, so balance the
-top level's tree to the block's clock pins with the models' latency. The
-whole sign-off of run ``route_04`` (``make signoff`` at commit ``e323dee``)
-gives:
+``clk_core`` (1.2 GHz, 1.3 GHz in ``scd_fast`` and ``scd_fast_m1``) and
+``clk_reg`` (150 MHz) are asynchronous to each other and both enter at the
+west edge. They are driven by the top level's clock buffers (BUFx8). The port
+budgets count from the block's mean clock arrival, which the timing models
+carry as clock-tree delay, so balance the top level's tree to the block's
+clock pins with the models' latency. Every level has its own tree, except that
+``scd_eco`` keeps the base's, ``scd_fast_m1`` the speed grade's and
+``scd_compact_m1`` the compact derivative's. ``scd_eco`` and
+``scd_compact_m1`` add 37 new sinks each to the tree that they keep. The whole
+sign-offs of the layouts ``route_07``, ``eco_04``, ``fast_09``, ``m1_03``,
+``compact_05``, ``cm1_08`` and ``rf_05`` give these mean insertion delays in
+function mode, in ps:
 
-=====================================  ==========  ==========
-figure                                 SS          FF
-=====================================  ==========  ==========
-``clk_core`` mean insertion delay      402 ps      253 ps
-``clk_reg`` mean insertion delay       400 ps      219 ps
-=====================================  ==========  ==========
+====================  ========  ========  ========  ========  ========  ========
+level                 core SS   core TT   core FF   reg SS    reg TT    reg FF
+====================  ========  ========  ========  ========  ========  ========
+``scd``               414.6     315.9     260.5     411.5     291.8     225.8
+``scd_eco``           415.1     316.3     260.9     412.6     292.5     226.3
+``scd_fast``          404.1     307.9     253.8     401.4     282.3     216.9
+``scd_fast_m1``       404.1     307.9     253.9     401.4     282.3     216.9
+``scd_compact``       378.6     286.8     235.4     398.4     279.7     214.8
+``scd_compact_m1``    379.0     287.1     235.7     400.7     281.2     215.8
+``scd_rf``            363.5     275.0     225.4     350.8     247.6     190.7
+====================  ========  ========  ========  ========  ========  ========
 
-The port registers of both clocks are clocked at most 8.9 ps from their
-clock's mean arrival, at the worst corner.
+The port registers of both clocks are clocked close to their clock's mean
+arrival, within the 35 ps that the port budgets allow. The whole sign-offs
+give the worst offset at any corner in function mode, in ps:
 
-``scd_fast`` runs ``clk_core`` at 1.3 GHz and keeps every port budget of the
-base in ps, so the top level drives it exactly as the base. Its clock tree is
-its own, so balance the top level's tree to its latency. ``scd_fast_m1`` has
-the same tree. The whole sign-off of run ``fast_07`` gives, and that of
-``m1_01`` gives the same to 0.1 ps:
-
-=====================================  ==========  ==========  ==========
-figure                                 SS          TT          FF
-=====================================  ==========  ==========  ==========
-``clk_core`` mean insertion delay      423 ps      322 ps      266 ps
-``clk_reg`` mean insertion delay       416 ps      294 ps      227 ps
-``clk_core`` port registers from the   14.2 ps     12.7 ps     14.7 ps
-mean arrival, at most
-``clk_reg`` port registers from the    0.9 ps      1.2 ps      1.4 ps
-mean arrival, at most
-=====================================  ==========  ==========  ==========
-
-The block keeps 10 ps of hold at FF at its boundary and inside, for the few ps
-that flat timing at the top level reads worse than the block alone. In
-``route_04`` the worst hold at FF is 11.2 ps inside the block, 18.8 ps from a
-register-port input, 22.8 ps from a detector input, 26.8 ps from an LDPC
-input and 60.2 ps to an output, with the input delays at 0 ps. The scan inputs
-keep 11.3 ps.
-
-In ``scd_fast`` and ``scd_fast_m1`` (runs ``fast_07`` and ``m1_01``)
-sign-off reads the worst hold at FF as 14.8 ps inside the block and 46.4 ps to
-an output. The hold from each input port was measured on ``fast_05`` only,
-before the spare cells: the layout tool, timing that final layout at FF alone,
-read 23.5 ps from a register-port input, 18.3 ps from a detector input,
-18.7 ps from an LDPC input and 19.1 ps from a scan input, with the input
-delays at 0 ps. ``fast_07`` pads the input ports to the same 23 ps on its
-global routes.
+====================  ============  ============
+level                 ``clk_core``  ``clk_reg``
+====================  ============  ============
+``scd``               10.3          0.5
+``scd_eco``           10.2          0.7
+``scd_fast``          11.2          2.0
+``scd_fast_m1``       11.0          2.0
+``scd_compact``       14.0          0.8
+``scd_compact_m1``    13.8          0.7
+``scd_rf``            10.7          2.9
+====================  ============  ============
 
 Both resets are asynchronous and active low, and each needs at least four
 cycles of its own clock. The reset sequence and what each reset does alone
 are given in the interface description, section Resets.
+
+Hold at the boundary
+--------------------
+
+The block keeps 10 ps of hold at FF at its boundary and inside, in both
+modes, for the few ps that flat timing at the top level reads worse than the
+block alone. The input delays are 0 ps at the minimum, counted from the mean
+clock arrival. The worst hold at FF in function mode, inside the block, from
+the inputs of the register port, the detector lanes, the LDPC lanes and the
+scan chains, and to the outputs, in ps:
+
+====================  ============  ========  ========  ========  ========  ========
+level                 inside        register  detector  LDPC      scan      outputs
+====================  ============  ========  ========  ========  ========  ========
+``scd``               15.0, 15.0    18.0      17.4      20.0      15.9      56.8
+``scd_eco``           13.9, 13.9    13.9      17.5      20.1      16.0      57.0
+``scd_fast``          13.6, 13.6    20.6      25.1      26.3      25.1      47.4
+``scd_fast_m1``       13.6, 13.6    20.6      24.7      25.7      24.5      48.6
+``scd_compact``       13.5, 13.5    24.1      20.3      22.3      22.1      54.7
+``scd_compact_m1``    13.6, 13.3    23.6      21.4      23.3      22.5      54.6
+``scd_rf``            14.1, 14.1    20.5      23.8      25.3      24.0      57.8
+====================  ============  ========  ========  ========  ========  ========
+
+The column inside is the whole sign-off's worst hold at FF in function and in
+shift mode. The inputs are split by class from the same timing: the open
+timer, with only the FF corner loaded, read each level's layout, the
+parasitics that its whole sign-off extracted at FF and the level's function
+constraints, and reported the worst hold path from each group of inputs and
+to the outputs. Its worst hold over all paths and its worst hold to the
+outputs equal the sign-off's in every level.
 
 Firmware sequence
 -----------------
