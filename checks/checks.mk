@@ -25,7 +25,7 @@ CHECK_ROUTED_SPEF ?= $(CHECK_FINAL_SPEF)
 CHECK_CORNERS := slow fast
 CHECK_MODES := func shift
 
-.PHONY: checks-synth checks-placed checks-final checks-fails \
+.PHONY: port-hold checks-synth checks-placed checks-final checks-fails \
         check-scan-placed check-scan-final check-scan-fails \
         check-reset-synth check-reset-placed check-reset-final check-reset-fails \
         check-clocks check-clocks-fails check-eco-slack check-eco-slack-preview check-eco-slack-fails \
@@ -151,3 +151,19 @@ CHECK_PLACED_DEF ?= build/flow/3_place.def
 
 check-start-utilization:
 	python3 scripts/start_utilization.py --floorplan $(CHECK_FLOORPLAN_DEF) --placed $(CHECK_PLACED_DEF)
+
+# Hold at FF in function mode from each input class and to the outputs, on a
+# level's whole sign-off layout and its FF parasitics (make port-hold
+# PORT_HOLD_LEVEL=scd_rf). It runs in the level's tree, whose settings and
+# constraints are the level's own.
+PORT_HOLD_LEVEL ?= scd
+PORT_HOLD_TREE = $(if $(filter scd scd_eco,$(PORT_HOLD_LEVEL)),.,build/$(patsubst scd_%,%,$(patsubst %_m1,%,$(PORT_HOLD_LEVEL)))/tree)
+PORT_HOLD_RUN = $(abspath $(SIGNOFF_DIR)/$(PORT_HOLD_LEVEL))
+
+port-hold:
+	@test -f $(PORT_HOLD_RUN)/layout/final.odb || { echo "FAIL: no sign-off layout of $(PORT_HOLD_LEVEL)"; exit 1; }
+	cd $(PORT_HOLD_TREE) && PORT_DB=$(PORT_HOLD_RUN)/layout/final.odb PORT_SPEF=$(PORT_HOLD_RUN)/parasitics/FF.spef \
+	  PORT_SDC=constraints/scd_func.sdc openroad -no_splash -threads 4 -exit $(abspath checks/port_hold.tcl) \
+	  > $(PORT_HOLD_RUN)/port_hold.log 2>&1 || { tail -20 $(PORT_HOLD_RUN)/port_hold.log; exit 1; }
+	@grep -q '^all .* ps ' $(PORT_HOLD_RUN)/port_hold.log || { echo "FAIL: no hold figure in $(PORT_HOLD_RUN)/port_hold.log"; exit 1; }
+	@grep -v -e '^\[INFO' -e '^\[WARNING' -e '^read ' $(PORT_HOLD_RUN)/port_hold.log

@@ -312,7 +312,9 @@ modes, for the few ps that flat timing at the top level reads worse than the
 block alone. The input delays are 0 ps at the minimum, counted from the mean
 clock arrival. The worst hold at FF in function mode, inside the block, from
 the inputs of the register port, the detector lanes, the LDPC lanes and the
-scan chains, and to the outputs, in ps:
+scan chains, and to the outputs, in ps (``make port-hold
+PORT_HOLD_LEVEL=LEVEL`` on each level's whole sign-off layout and its FF
+parasitics):
 
 ====================  ============  ========  ========  ========  ========  ========
 level                 inside        register  detector  LDPC      scan      outputs
