@@ -222,6 +222,7 @@ Other targets:
 | `make cm1-bench`, `cm1-bench-compare`, `cm1-rtl-equiv` | its bench in both simulators, the trace comparison with `scd_eco`'s RTL, and the proof of the two RTLs engine by engine |
 | `make rf-final`, `rf-views`, `rf-checks`, `rf-slot-report` | the register-file derivative: its synthesis and layout to GDS in its own tree under `build/rf`, its views, every own check on its layout, and the density of each slot |
 | `make rf-bench`, `rf-bench-compare`, `rf-proof` | its bench in both simulators, the trace comparison with the base RTL, and the proof of the bank's address control, each with its `-fails` target |
+| `make port-hold PORT_HOLD_LEVEL=...` | hold at FF from each input class and to the outputs, on a level's whole sign-off layout |
 | `make views` | hand-off views of the seven levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode |
 | `make signoff` | rebuild the seven levels to GDS (the base and the speed grade side by side), write the views, run the whole sign-off command on each and every own check on every layout |
 | `make release` | `make signoff` with the command's release bars |
