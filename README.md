@@ -203,9 +203,9 @@ the proof of the bank's address control and the bad copies, and the
 command's lock, design and bench groups for `scd_rf`. Last comes the early
 sign-off of the base's placed design. It took 43 minutes (2,567 s) in a
 fresh clone with an empty home folder on this machine at commit `40f40f4`,
-with nothing else running, and passed. At commit `865956d` it passed in the
-working checkout, where the layouts were already built, in 35 minutes
-(2,120 s) beside a sign-off run; it was not timed again in a fresh clone.
+with nothing else running, and passed. At commit `52cc825` it passed in the
+working checkout, where the layouts were already built, in 36 minutes
+(2,139 s); it was not timed again in a fresh clone.
 Other targets:
 
 | target | what it does |
