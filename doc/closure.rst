@@ -95,22 +95,26 @@ Both revisions use the same constraints. The sign-off command counts
 12 exceptions on 74 endpoints (``scd``) and 76 (``scd_eco``), each with its
 reason in the SDC. None touches the recursions.
 
-=========================================  =================================================
-exception                                  reason
-=========================================  =================================================
-``set_max_delay 833`` and                  ``rst_core_n`` enters a two-flop synchronizer with
-``set_false_path -hold`` from              an asynchronous clear, which retimes the release;
-``rst_core_n``                             hold has no meaning for an asynchronous input
-``set_max_delay 6666`` and                 the same for ``rst_reg_n`` and its synchronizer
-``set_false_path -hold`` from
-``rst_reg_n``
-``set_max_delay 833`` and                  every crossing is held data behind a two-flop
-``set_false_path -hold``, ``clk_reg`` to   synchronizer (request), so the path is bounded to
-``clk_core``                               one core period and has no hold check
-``set_max_delay 833`` and                  the same for the acknowledge, ready and answer
-``set_false_path -hold``, ``clk_core`` to  path back to the register port
-``clk_reg``
-=========================================  =================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - exception
+     - reason
+   * - ``set_max_delay 833`` and ``set_false_path -hold`` from ``rst_core_n``
+     - ``rst_core_n`` enters a two-flop synchronizer with an asynchronous
+       clear, which retimes the release; hold has no meaning for an
+       asynchronous input
+   * - ``set_max_delay 6666`` and ``set_false_path -hold`` from ``rst_reg_n``
+     - the same for ``rst_reg_n`` and its synchronizer
+   * - ``set_max_delay 833`` and ``set_false_path -hold``, ``clk_reg`` to
+       ``clk_core``
+     - every crossing is held data behind a two-flop synchronizer (request), so
+       the path is bounded to one core period and has no hold check
+   * - ``set_max_delay 833`` and ``set_false_path -hold``, ``clk_core`` to
+       ``clk_reg``
+     - the same for the acknowledge, ready and answer path back to the register
+       port
 
 The flow also tightens the paths from the a-priori input registers of the
 base by a ``set_max_delay`` (``flow/eco_reserve.tcl``) through placement and

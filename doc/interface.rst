@@ -161,36 +161,45 @@ the block.
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-========================================================  =======================================
-case                                                      outcome
-========================================================  =======================================
-``LIMITS`` write with ``HLIM`` above 10                   refused whole, ``LIMIT_REFUSED`` set
-``DESC`` write with the queue full, in HALT, or with the   refused, ``DESC_REFUSED`` set
-core not ready
-descriptor pushed in the cycle a pass takes the head       both happen
-``ARM`` outside HALT, or before the configuration          ignored
-refresh
-counter clear in the cycle the counter counts              the counter reads 0 afterwards
-counter clear while the core is not ready                 ignored
-``LIMITS`` write while a pass runs                         applies from the next pass start
-read of ``SCHED`` or a counter while the core is not       returns 0
-ready
-read of ``SCHED`` or a counter in flight at a core reset  returns 0 or the value before the
-                                                          reset (free)
-``DESC`` write in flight at a core reset                  the descriptor is lost, and
-                                                          ``DESC_REFUSED`` may or may not be
-                                                          set (free)
-``STATUS`` write with 1 in a sticky bit in the cycle it    the bit stays set
-is set again
-``scd_eco``: ``CTRL`` write that changes ``SCALE`` while  applies from the next pass start
-a pass runs
-``scd_eco``: pass that starts between such a write's      takes either value (free)
-``reg_req`` and its ``reg_ack``
-``scd_eco``: ``CTRL`` write while the core is not ready   ``SCALE`` is stored at once, ``ARM`` is
-                                                          ignored, and the refresh after ready
-                                                          carries ``SCALE``
-``scd_eco``: ``CTRL`` write of 0x1 with ``SCALE`` at 1    re-arms and turns the scaling off
-========================================================  =======================================
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - case
+     - outcome
+   * - ``LIMITS`` write with ``HLIM`` above 10
+     - refused whole, ``LIMIT_REFUSED`` set
+   * - ``DESC`` write with the queue full, in HALT, or with the core not ready
+     - refused, ``DESC_REFUSED`` set
+   * - descriptor pushed in the cycle a pass takes the head
+     - both happen
+   * - ``ARM`` outside HALT, or before the configuration refresh
+     - ignored
+   * - counter clear in the cycle the counter counts
+     - the counter reads 0 afterwards
+   * - counter clear while the core is not ready
+     - ignored
+   * - ``LIMITS`` write while a pass runs
+     - applies from the next pass start
+   * - read of ``SCHED`` or a counter while the core is not ready
+     - returns 0
+   * - read of ``SCHED`` or a counter in flight at a core reset
+     - returns 0 or the value before the reset (free)
+   * - ``DESC`` write in flight at a core reset
+     - the descriptor is lost, and ``DESC_REFUSED`` may or may not be set
+       (free)
+   * - ``STATUS`` write with 1 in a sticky bit in the cycle it is set again
+     - the bit stays set
+   * - ``scd_eco``: ``CTRL`` write that changes ``SCALE`` while a pass runs
+     - applies from the next pass start
+   * - ``scd_eco``: pass that starts between such a write's ``reg_req`` and its
+       ``reg_ack``
+     - takes either value (free)
+   * - ``scd_eco``: ``CTRL`` write while the core is not ready
+     - ``SCALE`` is stored at once, ``ARM`` is ignored, and the refresh after
+       ready carries ``SCALE``
+   * - ``scd_eco``: ``CTRL`` write of 0x1 with ``SCALE`` at 1
+     - re-arms and turns the scaling off
 
 A command that needs the core takes effect in every engine before ``reg_ack``
 is given, so a window whose first bit reaches the pins after ``reg_ack`` sees

@@ -18,17 +18,15 @@ In each engine the kept net ``apri_effective`` takes the place of the second
 a-priori register's output, so the forward sum and the input buffer keep
 their routed logic.
 
-=======================================  ======
-item                                     count
-=======================================  ======
-register-port endpoints changed          22
-new registers                            37
-a-priori bits fed from the scaler        36
-logic cells copied from the patched      363
-netlist (scaler, enable path, register
-port)
-base pins moved onto new nets            58
-=======================================  ======
+================================================================================  ======
+item                                                                              count
+================================================================================  ======
+register-port endpoints changed                                                   22
+new registers                                                                     37
+a-priori bits fed from the scaler                                                 36
+logic cells copied from the patched netlist (scaler, enable path, register port)  363
+base pins moved onto new nets                                                     58
+================================================================================  ======
 
 The 37 new flops are ``u_regport.scale``, the bit-9 payload registers that the
 base's synthesis had removed as constant (``u_regport.request_payload[9]``,

@@ -18,15 +18,15 @@ no placement cluster or layer rule was needed.
 =========  ==========================================  ========  ========  =========================
 run        change                                      setup     hold FF   result
 =========  ==========================================  ========  ========  =========================
-fast_01    base flow, synthesis at 769 ps               +20.7     +9.0      hold under 10 ps at an
+fast_01    base flow, synthesis at 769 ps              +20.7     +9.0      hold under 10 ps at an
                                                                            edge-store data pin
-fast_02    hold padded to 23 ps on the global routes    +21.0     +15.4     slew of two new delay
+fast_02    hold padded to 23 ps on the global routes   +21.0     +15.4     slew of two new delay
                                                                            cells over 320 ps at SS
-fast_03    SRAM check times +10%, slew repair after     +15.1     +13.7     layout tool only, pins
-           hold repair                                  (layout)  (layout)  not the base's
-fast_04    pins placed where the base has them          +48.2     +8.3      hold under 10 ps at
+fast_03    SRAM check times +10%, slew repair after    +15.1     +13.7     layout tool only, pins
+           hold repair                                 (layout)  (layout)  not the base's
+fast_04    pins placed where the base has them         +48.2     +8.3      hold under 10 ps at
                                                                            ``ldpc_start[5]``
-fast_05    timing ECO on the routed database, hold      +48.2     +14.2     SIGNOFF PASS
+fast_05    timing ECO on the routed database, hold     +48.2     +14.2     SIGNOFF PASS
            padded to 15 ps
 =========  ==========================================  ========  ========  =========================
 
