@@ -4,13 +4,11 @@ Sausalito-SCD closure record
 Seven levels of the decoder ship: the base revision ``scd``, its functional
 ECO ``scd_eco``, the speed grade ``scd_fast`` and its metal-only ECO
 ``scd_fast_m1``, the compact derivative ``scd_compact`` and its metal-only
-scaling ``scd_compact_m1``, and the register-file derivative ``scd_rf``. In
-this round every level was laid out once more, for engine 0's drop of every
-forward seed of a flushed pass, for the SRAM and register-file check times
-lengthened by 10% in both modes, and with the timing ECO that pads hold to
-17 ps at the end of every layout. The base and the speed grade now take every
-pin from the file of the places that the base's pins have had in every
-release, and the derivatives place theirs in the base's order.
+scaling ``scd_compact_m1``, and the register-file derivative ``scd_rf``. Every
+layout ends with the timing ECO that pads hold to 17 ps. The base and the
+speed grade take every pin from the file of the places that the base's pins
+have had in every release, and the derivatives place theirs in the base's
+order.
 
 The figures below come from the whole sign-off of each level's layout
 (``signoff run`` with ``--record``, one level after another), with the

@@ -46,25 +46,20 @@ hold orange.
 
 ![Register-file derivative](runs/scd_rf_routed.png)
 
-**Status: every level signed off on this commit's layouts, not yet released.** Engine 0 now drops every forward seed of a flushed pass, and the SRAM and register-file setup and hold times are lengthened by 10% in every level, so each of the seven levels was laid out once more (`runs/seed_flush.rst`). The whole sign-off command run on each of those layouts, one after the other with `--record`, gave SIGNOFF PASS on all seven levels, and every own script passed on them; excerpts are in `runs/signoff_seed_flush.rst` and the figures in `runs/signoff.csv`. No `make release` has run on them, so they are in no release. The last release is 1.4, commit `10523f9` (run `release_05`), whose six levels were the layouts before this round; `scd_rf` has been in no release. Release 1.3 was `fb34d05` (run `release_04`), release 1.2 `eda6986` (run `release_03`), release 1.1 `731b043` (run `release_02`) and release 1.0 `c10ef6b` (run `release_01`).
+**Status: every level signed off, not yet released.** The levels' layouts are `route_07` (`scd`), the functional ECO `eco_04` on it (`scd_eco`), `fast_09` (`scd_fast`), the metal-only ECO `m1_03` on it (`scd_fast_m1`), `compact_05` (`scd_compact`), the metal-only scaling `cm1_08` on it (`scd_compact_m1`) and `rf_05` (`scd_rf`), recorded in `runs/seed_flush.rst`. The whole sign-off command, run on each with `--record`, gave SIGNOFF PASS on all seven, and every own script passed on them. Excerpts are in `runs/signoff_seed_flush.rst` and the figures in `runs/signoff.csv`. These layouts are in no release. The last release is 1.4, commit `10523f9` (run `release_05`), with six levels on earlier layouts, and `scd_rf` has been in no release. Release 1.3 was `fb34d05` (run `release_04`), release 1.2 `eda6986` (run `release_03`), release 1.1 `731b043` (run `release_02`) and release 1.0 `c10ef6b` (run `release_01`).
 
-RTL freeze: commit `d50c5c9`. Two RTL changes came after it: the
-assertions' arming, outside synthesis (commit `a047c60`), and engine 0's drop
-of every forward seed of a flushed pass (commit `9e64c0c`), which the locked
-bench's `framing` run failed without. The ECOs' RTL changes
-are the patches `eco/rtl.patch`, `fast_m1/rtl.patch` and
-`compact_m1/rtl.patch` (after the functional ECO's), and the register-file
-derivative's is `rf/rtl.patch` on the base RTL.
+RTL freeze: commit `d50c5c9`. Two RTL changes came after it: the assertions'
+arming, outside synthesis (commit `a047c60`), and engine 0's drop of every
+forward seed of a flushed pass (commit `9e64c0c`). The ECOs' RTL changes are
+the patches `eco/rtl.patch`, `fast_m1/rtl.patch` and `compact_m1/rtl.patch`
+(after the functional ECO's), and the register-file derivative's is
+`rf/rtl.patch` on the base RTL.
 
 ## Targets and results
 
-Figures come from the whole sign-off of each level's layout of this round
-(`runs/seed_flush.rst`), judged by the sign-off command unless the source
-names an own check: `route_07` for `scd`, the functional ECO `eco_04` on it
-for `scd_eco`, `fast_09` for `scd_fast`, the metal-only ECO `m1_03` on it for
-`scd_fast_m1`, `compact_05` for `scd_compact`, the metal-only scaling `cm1_08`
-on it for `scd_compact_m1` and `rf_05` for `scd_rf`. The own checks ran on the
-same layouts.
+Figures come from the whole sign-off of each level's layout named above,
+judged by the sign-off command unless the source names an own check. The own
+checks ran on the same layouts.
 
 | target | limit | `scd` | `scd_eco` | `scd_fast` | `scd_fast_m1` | `scd_compact` | `scd_compact_m1` | `scd_rf` | source |
 |---|---|---|---|---|---|---|---|---|---|
@@ -90,24 +85,24 @@ same layouts.
 | bench, coverage | every run passes | 12 of 12, 100.0% lines, 99.7% branches | 12 of 12, 100.0% lines, 99.8% branches | 12 of 12, 100.0% lines, 99.7% branches | 12 of 12 (patched bench), 100.0% lines, 99.7% branches | 12 of 12, 100.0% lines, 99.7% branches | 12 of 12 (patched bench), 100.0% lines, 99.8% branches | 12 of 12 (patched bench), 100.0% lines, 99.7% branches | sign-off bench, coverage |
 | mutants | caught or shown equivalent | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | 96.7% of all, 90.0% of control | 100.0% of all, 90.0% of control | sign-off mutants |
 
-Every own script passed on the seven layouts of this round: the flow and
-floorplan checks, scan shift through every chain, the four-state reset check,
-clock skew and port registers at SS and FF, the ECO-point slack, the
-equivalence proofs of the seven final netlists, the SLVT census, the ECO's
-power grid against the base's, the spare census of the speed grade and the
-derivatives and the spares used by both metal-only ECOs, the derivatives'
-starting utilization, die limits, pin order and strips, the register-file
-derivative's floorplan checks before placement and its IR drop at placement,
-all 12 base runs, the 17 runs of the functional ECO's bench, the 12 runs of
-the metal-only ECO's bench, the 18 runs of `scd_compact_m1`'s bench and the
-13 runs of `scd_rf`'s bench in both simulators, the cycle-exact comparison
-of 11 base runs with the functional ECO's enable off, the trace comparison of
-every run of the speed grade with the metal-only ECO (`det_ext` negated,
-revision 3), of `scd_eco`'s RTL with `scd_compact_m1`'s and of the base RTL
-with `scd_rf`'s, the per-engine proof of `scd_eco`'s and `scd_compact_m1`'s
-RTL, the proof of `scd_rf`'s bank address control, and the scaling runs on
-`scd_compact_m1`'s final netlist (`make signoff-own`, by its parts). Each
-check was also seen to fail on a bad input kept in `tests/cases`.
+Every own script passed on these seven layouts: the flow and floorplan checks,
+scan shift through every chain, the four-state reset check, clock skew and
+port registers at SS and FF, the ECO-point slack, the equivalence proofs of
+the seven final netlists, the SLVT census, the ECO's power grid against the
+base's, the spare census of the speed grade and the derivatives and the spares
+used by both metal-only ECOs, the derivatives' starting utilization, die
+limits, pin order and strips, the register-file derivative's floorplan checks
+before placement and its IR drop at placement, all 12 base runs, the 17 runs
+of the functional ECO's bench, the 12 runs of the metal-only ECO's bench, the
+18 runs of `scd_compact_m1`'s bench and the 13 runs of `scd_rf`'s bench in
+both simulators, the cycle-exact comparison of 11 base runs with the
+functional ECO's enable off, the trace comparison of every run of the speed
+grade with the metal-only ECO (`det_ext` negated, revision 3), of `scd_eco`'s
+RTL with `scd_compact_m1`'s and of the base RTL with `scd_rf`'s, the
+per-engine proof of `scd_eco`'s and `scd_compact_m1`'s RTL, the proof of
+`scd_rf`'s bank address control, and the scaling runs on `scd_compact_m1`'s
+final netlist (`make signoff-own`, by its parts). Each check was also seen to
+fail on a bad input kept in `tests/cases`.
 
 ## What sign-off does not check
 
@@ -177,10 +172,10 @@ The test command is
 
 It runs the sign-off command's lock, design, testbench, coverage and mutant
 groups and the four-state runs. It then lays out the base and the speed grade
-side by side through detailed routing, each with the flow and floorplan checks,
-the final stage and the equivalence proof of the final netlist, and for the
-speed grade its spare census, the early sign-off of the placed design and the
-command's lock, design and bench groups. Next come, side by side, the
+side by side through detailed routing, each with the flow and floorplan
+checks, the final stage and the equivalence proof of the final netlist, and
+for the speed grade its spare census, the early sign-off of the placed design
+and the command's lock, design and bench groups. Next come, side by side, the
 functional ECO on the base layout with the equivalence proof of its netlist
 against the patched RTL, its grid check, the command's lock, design and bench
 groups for `scd_eco` and the cycle-exact comparison, and the metal-only ECO on
@@ -196,16 +191,15 @@ their failing cases, the runs on the final netlist, the trace comparison with
 `scd_eco` and the proof of the two RTLs, and the command's lock, design and
 bench groups for `scd_compact_m1`. Beside these the register-file derivative
 is synthesized and laid out through detailed routing, with its floorplan
-checks before placement and their bad arrangements, its early sign-off, the
-IR drop at placement, the flow check and the equivalence proof of its final
+checks before placement and their bad arrangements, its early sign-off, the IR
+drop at placement, the flow check and the equivalence proof of its final
 netlist, its spare census, its bench, the trace comparison with the base RTL,
-the proof of the bank's address control and the bad copies, and the
-command's lock, design and bench groups for `scd_rf`. Last comes the early
-sign-off of the base's placed design. It took 43 minutes (2,567 s) in a
-fresh clone with an empty home folder on this machine at commit `40f40f4`,
-with nothing else running, and passed. At commit `52cc825` it passed in the
-working checkout, where the layouts were already built, in 36 minutes
-(2,139 s); it was not timed again in a fresh clone.
+the proof of the bank's address control and the bad copies, and the command's
+lock, design and bench groups for `scd_rf`. Last comes the early sign-off of
+the base's placed design. The continuous-integration script `.ci/run`, which
+runs it on a clean checkout, passed at commit `1a9cda4` in 3,578 s (60
+minutes).
+
 Other targets:
 
 | target | what it does |
