@@ -100,9 +100,11 @@ rf-ir-placement-fails: rf-place
 	$(call bad_copy,tests/cases/rf_regfile_budget_high.sed,signoff/scd_rf.limits.toml,$(RF_IR_DIR)/fails/scd_rf.limits.toml)
 	$(call must_fail,$(RF_IR_DIR)/fails/check.log,^FAIL: VDD drops,$(call RF_IR,$(RF_IR_DIR)/fails/scd_rf.limits.toml,$(RF_IR_DIR)/fails/grid))
 
-# Views of the derivative, with the base's constraints
+# Views of the derivative, with the base's constraints, and the design
+# description that the sign-off command reads (the patched copy, not the
+# tree's)
 .PHONY: rf-views rf-spare-census rf-checks rf-pictures
-rf-views: rf-final
+rf-views: rf-final $(RF_DESIGN)
 	$(RF_MAKE) views-base
 
 # Spare cells by kind and region on the final layout, with the derivative's slots
