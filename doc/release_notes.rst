@@ -25,6 +25,10 @@ out again once and signed off by a whole run of the sign-off command
 - The metal-only scaling of ``scd_compact_m1`` was mapped again on the new
   derivative layout, with three new rules for far loads of existing drivers,
   inverters and hold buffers.
+- ``make views``, ``make signoff`` and ``make release`` cover the seven
+  levels, ``scd_rf`` with the design description that its sign-off reads.
+  One ``make signoff`` from a clean clone passed at ``144bd6f`` in 242
+  minutes (run ``clean_01``).
 
 Release 1.4
 -----------

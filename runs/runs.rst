@@ -484,4 +484,5 @@ padding by class and its spare cells, ``fast_06`` and ``fast_07``),
 ``rf_04``), ``signoff_rf_04.rst`` (its whole sign-off), ``seed_flush.rst``
 (every level laid out again with engine 0's seed drop and the lengthened
 SRAM check times, ``route_05`` to ``rf_05``) and ``signoff_seed_flush.rst``
-(their whole sign-offs).
+(their whole sign-offs) and ``signoff_clean_01.rst`` (``make signoff`` of the
+seven levels from a clean clone).

@@ -46,7 +46,7 @@ hold orange.
 
 ![Register-file derivative](runs/scd_rf_routed.png)
 
-**Status: every level signed off, not yet released.** The levels' layouts are `route_07` (`scd`), the functional ECO `eco_04` on it (`scd_eco`), `fast_09` (`scd_fast`), the metal-only ECO `m1_03` on it (`scd_fast_m1`), `compact_05` (`scd_compact`), the metal-only scaling `cm1_08` on it (`scd_compact_m1`) and `rf_05` (`scd_rf`), recorded in `runs/seed_flush.rst`. The whole sign-off command, run on each with `--record`, gave SIGNOFF PASS on all seven, and every own script passed on them. Excerpts are in `runs/signoff_seed_flush.rst` and the figures in `runs/signoff.csv`. These layouts are in no release. The last release is 1.4, commit `10523f9` (run `release_05`), with six levels on earlier layouts, and `scd_rf` has been in no release. Release 1.3 was `fb34d05` (run `release_04`), release 1.2 `eda6986` (run `release_03`), release 1.1 `731b043` (run `release_02`) and release 1.0 `c10ef6b` (run `release_01`).
+**Status: every level signed off, not yet released.** The levels' layouts are `route_07` (`scd`), the functional ECO `eco_04` on it (`scd_eco`), `fast_09` (`scd_fast`), the metal-only ECO `m1_03` on it (`scd_fast_m1`), `compact_05` (`scd_compact`), the metal-only scaling `cm1_08` on it (`scd_compact_m1`) and `rf_05` (`scd_rf`), recorded in `runs/seed_flush.rst`. The whole sign-off command, run on each with `--record`, gave SIGNOFF PASS on all seven, and every own script passed on them. Excerpts are in `runs/signoff_seed_flush.rst` and the figures in `runs/signoff.csv`. One `make signoff` from a clean clone with an empty build folder, at commit `144bd6f`, rebuilt the seven layouts to the same figures, gave SIGNOFF PASS on each and passed every own script, and exited 0 after 242 minutes (run `clean_01`, `runs/signoff_clean_01.rst`). These layouts are in no release. The last release is 1.4, commit `10523f9` (run `release_05`), with six levels on earlier layouts, and `scd_rf` has been in no release. Release 1.3 was `fb34d05` (run `release_04`), release 1.2 `eda6986` (run `release_03`), release 1.1 `731b043` (run `release_02`) and release 1.0 `c10ef6b` (run `release_01`).
 
 RTL freeze: commit `d50c5c9`. Two RTL changes came after it: the assertions'
 arming, outside synthesis (commit `a047c60`), and engine 0's drop of every
